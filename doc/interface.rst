@@ -360,7 +360,7 @@ Reset
    * - egress outputs low from
      - the fourth cycle in which ``rst_n`` is low, until a frame received after reset leaves
 
-A reset clears every session entry to invalid (it walks the 256 sets while ``rst_n`` is low, which sets the minimum length), sets every Ns counter to 0, empties the held configuration commands and discards every frame in flight. A frame whose egress had begun is cut without ``tx_eop``. Templates keep their contents, which are unknown after power-up, so write a tunnel's template before any session names it. A reset in mid-traffic is allowed in any cycle. Beats that arrive before cycle R + 2 are ignored, and a frame may start in exactly cycle R + 2.
+A reset clears every session entry to invalid (it walks the 256 sets while ``rst_n`` is low, which sets the minimum length), sets every Ns counter to 0, empties the held configuration commands and discards every frame in flight. A frame whose egress had begun is cut without ``tx_eop``. Templates keep their contents, which are unknown after power-up, so write a tunnel's template before any session names it. A reset in mid-traffic is allowed in any cycle. Beats that arrive before cycle R + 2 are ignored, and a frame may start in exactly cycle R + 2. A frame whose first beat came before cycle R + 2 is not accepted at all, so its beats from cycle R + 2 on belong to no frame and nothing leaves for them.
 
 Scan enable
 -----------

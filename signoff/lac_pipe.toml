@@ -68,6 +68,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# the partition alone with a behavioural spine, for the link rules that the top's ports hide
+[[extra_bench]]
+top = "lac_pipe_tb"
+files = ["tb/lac_pipe_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [files]
 synth = "build/lac_pipe/1_synth.v"
 odb = "build/lac_pipe/6_final.odb"
