@@ -74,6 +74,12 @@ top = "lac_pipe_tb"
 files = ["tb/lac_pipe_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# The header is 54, 56, 58 or 60 bytes, so the top two bits of the header length registers
+# are always set, and synthesis removes them as constants
+[[retimed]]
+registers = ["u_shifter.context_header_length", "shift_header_length"]
+reason = "the header length is 54 to 60, so synthesis removes its registers' two constant top bits"
+
 [files]
 synth = "build/lac_pipe/1_synth.v"
 odb = "build/lac_pipe/6_final.odb"
