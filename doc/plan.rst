@@ -339,7 +339,9 @@ Each level builds its register tree with the tree builder from BUFx4, BUFx8 and 
 
 Every fakeram input needs about 50 ps of hold. To avoid a hold buffer at each of them, each SRAM clock pin is joined after the tree through a clock buffer of its own beside the pin. The buffer hangs on the leaf of the registers that drive the macro, or on one of the two levels above it, whichever arrival plus about 30 ps for the buffer lies closest to 50 ps ahead of those registers. Higher levels are not used, because the wire to a far buffer loads a whole branch of the tree and made every register under it late. The template copies in the spine hang on the tree leaf nearest to them, up to three levels higher, because their configuration registers sit behind clock gates across the spine. The figures that each run reached are in its record: in the partition the SRAM clocks came out between 0 and 45 ps after their registers rather than 50 ps ahead (run r07), so hold repair still buffers the SRAM inputs.
 
-At the top, the register tree is moved behind one root buffer. The four partition clock pins are fed from a second buffer beside the clock port, through one buffer beside each pin, and the nearer pins get delay stages until all four see the latest arrival. The register tree then gets delay stages at its root until the mean arrival at the spine's registers equals the partition pins' arrival plus the partition's own insertion delay, which the partition's timing model stage writes (``lac_pipe_insertion.txt``). A link register in the spine and the port register in a partition then share one arrival, and the link budgets above hold without a skew term.
+At the top, the register tree is moved behind one root buffer beside the clock port. The four partition clock pins are fed from a second buffer beside the port, through one buffer beside each pin, with a buffer at least every 60 um so that the feed's delay is mostly cells and scales between the corners as the spine's tree does. The nearer pins get delay stages until all four see the latest arrival. The register tree then gets delay stages at its root, one at a time, while they bring the spine's mean register arrival closer to the partitions' register arrival (the pins' arrival plus the partition's own insertion delay) at the worse of SS and FF. The partition's timing model stage writes that insertion delay for each corner (``lac_pipe_insertion_SS.txt`` and ``lac_pipe_insertion_FF.txt``), from the routed partition. A link register in the spine and the port register in a partition then share one arrival at both corners, and the link budgets above hold without a skew term.
+
+Balancing the top to an insertion delay taken at SS alone, from the partition's clock-tree database, left the partitions 77 ps late at FF and put about 4,800 hold buffers on the ingress inputs (run r08). With the routed partition's figures (145.0 ps at SS, 86.7 ps at FF) the spine came within 5 ps of the partitions at both corners (run r10).
 
 Power
 -----
@@ -387,6 +389,8 @@ Scan uses mux-D flops (SDFH). The flow's own script swaps each flop for SDFH aft
    * - spine
      - 8
      - 32 to 39
+
+In the partition, the flops are cut into eight stripes by x, each run as a serpentine of narrow columns that ends at the south edge. At the top, the spine's flops, with the link registers in the channels, are cut instead into eight bands of rows from north to south, and each chain runs east along its band's upper half and back west along its lower half. Both ends of every spine chain are then near its pins on the west edge, because a ``scan_out`` bit is an output with the 445 ps budget in ``func`` as well. Stripes by x ended the eastern chains 200 um from their pins, 80 ps over that budget (run r10).
 
 That is 40 chains at the top. In the RTL ``lac_pipe`` ties ``scan_out`` to 0, and the chains are stitched after synthesis. Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``lac_clock_gate`` with SE on ``scan_en``, so every gated clock runs during shift. The SRAM wrappers disable their macros while ``scan_en`` is high.
 

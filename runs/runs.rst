@@ -106,3 +106,33 @@ Every run that decided something has a record beside this table. Slacks are at t
      - not run
      - not run
      - not recorded
+   * - r10
+     - ``orache_lac``
+     - see record
+     - global route
+     - -56.3 after repair (``scan_out[39]``)
+     - -65.9
+     - +8.1 ps, 5,615 hold buffers after the tree and 1,992 more
+     - none (30 passes)
+     - not run
+     - 105,169 um2 with the partitions, 83% after the tree
+   * - r11
+     - ``orache_lac``
+     - see record r10
+     - global route (trial, dropped)
+     - -99.1 after repair
+     - -487.6
+     - -33.7 ps, 6,193 hold buffers after the tree
+     - none (30 passes)
+     - not run
+     - 105,229 um2 with the partitions, 83% after the tree
+   * - r12
+     - ``lac_pipe``
+     - see record
+     - post-route ECO (trial, not routed)
+     - +9.5 after repair, before routing
+     - not recorded
+     - -3.0 ps
+     - not run
+     - detailed route stopped at 544,645 markers
+     - 29,578 cells

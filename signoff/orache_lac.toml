@@ -1,6 +1,9 @@
 include = ["signoff/orache_lac.limits.toml", "signoff/orache_lac.bumps.toml"]
 design = "designs/orache_lac.json"
 
+# the top holds four partitions and 120,000 cells, so every tool gets three times its time-out
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/orache_lac_func.sdc"]

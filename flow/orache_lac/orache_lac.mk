@@ -2,7 +2,7 @@
 
 TOP := build/orache_lac
 TOP_VIEWS := $(TOP)/views
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_FLOW := flow/platform.tcl flow/orache_lac/setup.tcl constraints/orache_lac_func.sdc
 PIPE_DB ?= $(PIPE)/6_final.odb
 
@@ -20,7 +20,12 @@ $(TOP_VIEWS)/lac_pipe.lef: $(TOP_VIEWS)/lac_pipe.inputs $(UNPACKED_LIBS)
 $(TOP_VIEWS)/lac_pipe_%.lib: $(TOP_VIEWS)/lac_pipe.inputs $(UNPACKED_LIBS)
 	VIEWS=$(TOP_VIEWS) PIPE_DB=$(PIPE_DB) CORNER=$* openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_VIEWS)/timing_model_$*.log flow/orache_lac/timing_model.tcl > /dev/null
 
-PIPE_VIEWS := $(TOP_VIEWS)/lac_pipe.lef $(TOP_VIEWS)/lac_pipe_SS.lib $(TOP_VIEWS)/lac_pipe_FF.lib
+# The insertion delay of each corner comes with its timing model
+$(TOP_VIEWS)/lac_pipe_insertion_%.txt: $(TOP_VIEWS)/lac_pipe_%.lib
+	test -s $@
+
+PIPE_VIEWS := $(TOP_VIEWS)/lac_pipe.lef $(TOP_VIEWS)/lac_pipe_SS.lib $(TOP_VIEWS)/lac_pipe_FF.lib \
+  $(TOP_VIEWS)/lac_pipe_insertion_SS.txt $(TOP_VIEWS)/lac_pipe_insertion_FF.txt
 
 top-views: $(PIPE_VIEWS) $(TOP_VIEWS)/lac_pipe_TT.lib
 

@@ -49,9 +49,12 @@ set partition_masters {lac_pipe}
 set macro_leaf nearest
 set macro_levels 3
 if {[info exists views]} {
-  set insertion_file [open $views/lac_pipe_insertion.txt]
-  set partition_insertion [string trim [read $insertion_file]]
-  close $insertion_file
+  set partition_insertion {}
+  foreach corner {SS FF} {
+    set insertion_file [open $views/lac_pipe_insertion_$corner.txt]
+    dict set partition_insertion $corner [string trim [read $insertion_file]]
+    close $insertion_file
+  }
 }
 
 # Repair margins in ps

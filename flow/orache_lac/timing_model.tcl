@@ -48,12 +48,10 @@ if {$routed} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Record the mean clock arrival at the registers, which the top's tree allows for
-if {$corner eq "SS"} {
-  set insertion_file [open $views/lac_pipe_insertion.txt w]
-  puts $insertion_file [format %.1f [mean_clock_arrival clk]]
-  close $insertion_file
-}
+# Record the mean clock arrival at the registers at this corner, which the top's tree allows for
+set insertion_file [open $views/lac_pipe_insertion_$corner.txt w]
+puts $insertion_file [format %.1f [mean_clock_arrival clk]]
+close $insertion_file
 
 write_timing_model -library_name lac_pipe_$corner -cell_name lac_pipe $views/lac_pipe_$corner.lib
 puts "timing_model: wrote $views/lac_pipe_$corner.lib"
