@@ -136,3 +136,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - not run
      - detailed route stopped at 544,645 markers
      - 29,578 cells
+   * - r13
+     - ``orache_lac``
+     - 8e9b15c, see record
+     - detailed route, fill, GDS, full sign-off
+     - -13.1 (sign-off)
+     - not recorded
+     - -13.3 ps at FF (sign-off), 5,771 + 1,588 hold buffers
+     - none (30 passes)
+     - 10 router markers, 908 DRC markers
+     - 104,610 um2 with the partitions at placement

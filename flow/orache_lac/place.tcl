@@ -90,6 +90,16 @@ foreach chain $band_chains {
   }
 }
 
+# Rename the old chain ends' nets that still carry a port's name. The netlist writer names
+# a port's net after the port, so the two nets merged and broke the functional paths
+# behind two chain ends (run r13).
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[regsub -all {[\[\]]} [$bterm getName] _]old"
+  }
+}
+
 # Hold scan_en low, so that repair works on the functional paths rather than on
 # the scan enable tree, which has a 10 ns period in the shift mode
 set_case_analysis 0 [get_ports scan_en]

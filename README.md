@@ -27,7 +27,7 @@ The design is not signed off. The partition `lac_pipe` has been taken to a route
 | partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um (2:1), 43% (open), 46.7% after routing | r03, r07 |
 | die | about 215 x 550 um | 224.64 x 572.40 um | r04 |
 | SLVT share | 28% per level | 0% in the routed partition, 0% in the placed top | `scripts/check_targets.py` |
-| mutants caught | 85% | 29 of 30 at the top (CI), 25 of 30 at the partition | CI on 6fd3465 and 3c3675a; sign-off r07 |
+| mutants caught | 85% | 29 of 30 at the top (CI), 26 of 30 at the partition | CI on 6fd3465 and 3c3675a; partition sign-off on 8e9b15c |
 | coverage | 90% of lines and branches | 100% and 100% | CI; sign-off r07 |
 
 Figures rest on the kit's typical-only SRAM Liberty views with a 10% derate, so they are estimates.
@@ -81,7 +81,7 @@ The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs i
 
 What is not met yet, and known weaknesses. Each miss of a sign-off check stands in `signoff/pending` with its figure.
 
-- The partition's full sign-off fails on setup (-18.7 ps on the `req_config_data` ports, -10.8 ps on `rsp_template` inputs), hold at FF (-3.0 ps), slew at SS (11 pins over 320 ps), static IR drop (1.07% against 0.5%, at a delay-line register file), mutants (25 of 30), the RTL-to-netlist comparison (62 registers behind four shifter registers that synthesis removed as constant) and the unread `rsp_valid`. `runs/signoff.csv` has no row yet.
+- The partition's full sign-off ends OPEN (25 checks passed on 8e9b15c, figures from the layout of run r07): setup (-18.7 ps on the `req_config_data` ports, -10.8 ps on `rsp_template` inputs), hold at FF (-3.0 ps), slew at SS (11 pins over 320 ps), static IR drop (1.07% against 0.5%, at a delay-line register file) and the unread `rsp_valid` stay open. A post-route ECO repaired setup and slew on extracted wires but its incremental detailed route did not converge, and the hold miss needs the capture flops' clock moved in the partition's tree (run r12). Four of the partition's 30 mutants survive. Three of them (a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the header-flag enable) were argued unobservable at the ports from the specification, which is reasoning, not a proof. The fourth, `req_tunnel`'s reset value, is caught only by the partition's own bench (`tb/lac_pipe_tb.sv`), which is an extra bench.
 - The SRAM clocks in the partition came out between 0 and 45 ps after their registers, not the planned 50 ps ahead, so hold repair still buffers the SRAM inputs (2,372 hold buffers after the tree).
 - The top's global route overflows 14,949 edges at each partition's ingress edge, where hold repair put about 4,800 buffers on the `rx` inputs because the partitions are clocked later than the spine at FF (run r08). The top has no detailed route, GDS or full sign-off, and flat timing, which needs the top's routed netlist and parasitics, was not run. The partition insertion delay used to balance the top came from the clock-tree database (244 ps with estimated wires), while the routed partition's views give 145 ps.
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
