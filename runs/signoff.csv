@@ -17,3 +17,21 @@ lac_pipe,setup_slack_ns,-0.018739
 lac_pipe,synth_cells,19856
 lac_pipe,timed_endpoints,23438
 lac_pipe,wire_length_um,314811
+orache_lac,bench_cycles_per_frame,4
+orache_lac,bench_latency_cycles,18
+orache_lac,bench_latency_cycles_pipe0,18
+orache_lac,bench_latency_cycles_pipe1,18
+orache_lac,bench_latency_cycles_pipe2,18
+orache_lac,bench_latency_cycles_pipe3,18
+orache_lac,cell_area_um2,4642.55
+orache_lac,core_area_um2,126867
+orache_lac,die_area_um2,128584
+orache_lac,excepted_endpoints,0
+orache_lac,exceptions,2
+orache_lac,hold_slack_ns,-0.01332
+orache_lac,period_ns,0.8889
+orache_lac,power_mw,356.605
+orache_lac,setup_slack_ns,-0.013141
+orache_lac,synth_cells,19342
+orache_lac,timed_endpoints,33930
+orache_lac,wire_length_um,543972

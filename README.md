@@ -2,9 +2,9 @@
 
 Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE session frames from the MAC cluster on four 256-bit ingress buses, looks each one up by its session key, strips the Ethernet and PPPoE headers and sends the PPP frame toward the LNS inside outer Ethernet, IPv4, UDP and L2TP headers with a per-tunnel sequence number (Ns), on four 512-bit egress buses. Misses, discovery frames and every other frame leave unchanged. It is built in ASAP7 at 1.125 GHz as one hardened pipe partition (`lac_pipe`) placed four times around a spine of top-level logic (`orache_lac`), with 36 SRAM macros.
 
-The design is not signed off. The partition `lac_pipe` has been taken to a routed, filled GDS with a clean router check, DRC and LVS, and its full sign-off in both modes ends in FAIL on the misses listed below (run r07). The top `orache_lac` has been placed and its clock tree built, but its global route overflows at the partitions' ingress edges (run r08), so it has no routed GDS and no full sign-off yet.
+The design is not signed off. Both levels have a routed, filled GDS and a full sign-off report in both modes. The partition `lac_pipe` ends OPEN, with every miss listed (layout of run r07). The top `orache_lac` was routed in run r13 and ends FAIL: its routing leaves 10 shorts and spacing faults at the partitions' link edges, its power grid breaks an M6 width rule, and setup, hold, slew and port skew miss by the figures below.
 
-<img src="runs/r06_lac_pipe_place.png" width="480" alt="lac_pipe placed: register files and session SRAMs in the north, payload band in the south, shifter in the east">
+<img src="runs/r13_orache_lac_final.png" width="200" alt="orache_lac: four partitions stacked north to south around the spine, whose four template macros stand in one row, with link channels between the partitions">
 
 ## Targets and results
 
@@ -22,8 +22,15 @@ The design is not signed off. The partition `lac_pipe` has been taken to a route
 | `lac_pipe` static IR drop | 0.5% per rail | 1.07% VDD, 0.93% VSS | sign-off, r07 |
 | `lac_pipe` clock | slew 60 ps at TT | skew 63 ps, latency 263 ps, slew 48 ps | sign-off, r07 |
 | `lac_pipe` power | none | 78.3 mW at TT (workload) | sign-off, r07 |
-| `orache_lac` placed WNS at SS | -45 ps | -5.1 ps | r08 |
-| `orache_lac` global route | no overflow | 14,949 edges (open) | r08 |
+| `orache_lac` placed WNS at SS | -45 ps | +13.2 ps | r13 |
+| `orache_lac` global route | no overflow | none in 30 passes | r13 |
+| `orache_lac` setup at SS, func | 0 | -13.1 ps (Ns loop, 9 endpoints) | sign-off, r13 |
+| `orache_lac` hold at FF | 0 | -13.3 ps (89 endpoints) | sign-off, r13 |
+| `orache_lac` router markers, DRC, LVS | none | 10 markers at the link edges, 908 DRC markers, LVS shorts | sign-off, r13 |
+| `orache_lac` clock port skew | 44 ps | 77 ps at SS | sign-off, r13 |
+| flat timing, both levels, all four instances | every port within budget | setup: all ports met, design -13 ps; hold at FF: inner pipes' `rsp_*` inputs -50 ps | `make flat-timing`, r13 |
+| `orache_lac` static IR drop | 2.5% per rail | 5.44% VSS, 4.61% VDD | sign-off, r13 |
+| `orache_lac` hold buffers | room in the utilization | 5,771 after the tree, 1,588 after global route | r13 |
 | partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um (2:1), 43% (open), 46.7% after routing | r03, r07 |
 | die | about 215 x 550 um | 224.64 x 572.40 um | r04 |
 | SLVT share | 28% per level | 0% in the routed partition, 0% in the placed top | `scripts/check_targets.py` |
@@ -71,7 +78,7 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. On a clean clone of 3c3675a with an empty HOME it took 21 minutes (8 passed, 0 failed) and reproduced the partition's placed WNS of -10.95 ps exactly.
 
-Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). On the routed partition and the placed top, `make scan-sim` passed all 48 chains in 5 minutes.
+Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). On the routed partition and the routed top (r13), `make scan-sim` passed all 48 chains in 7.1 minutes.
 
 ## RTL freeze
 
@@ -83,7 +90,8 @@ What is not met yet, and known weaknesses. Each miss of a sign-off check stands 
 
 - The partition's full sign-off ends OPEN (25 checks passed on 8e9b15c, figures from the layout of run r07): setup (-18.7 ps on the `req_config_data` ports, -10.8 ps on `rsp_template` inputs), hold at FF (-3.0 ps), slew at SS (11 pins over 320 ps), static IR drop (1.07% against 0.5%, at a delay-line register file) and the unread `rsp_valid` stay open. A post-route ECO repaired setup and slew on extracted wires but its incremental detailed route did not converge, and the hold miss needs the capture flops' clock moved in the partition's tree (run r12). Four of the partition's 30 mutants survive. Three of them (a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the header-flag enable) were argued unobservable at the ports from the specification, which is reasoning, not a proof. The fourth, `req_tunnel`'s reset value, is caught only by the partition's own bench (`tb/lac_pipe_tb.sv`), which is an extra bench.
 - The SRAM clocks in the partition came out between 0 and 45 ps after their registers, not the planned 50 ps ahead, so hold repair still buffers the SRAM inputs (2,372 hold buffers after the tree).
-- The top's global route overflows 14,949 edges at each partition's ingress edge, where hold repair put about 4,800 buffers on the `rx` inputs because the partitions are clocked later than the spine at FF (run r08). The top has no detailed route, GDS or full sign-off, and flat timing, which needs the top's routed netlist and parasitics, was not run. The partition insertion delay used to balance the top came from the clock-tree database (244 ps with estimated wires), while the routed partition's views give 145 ps.
+- The top (run r13) misses its IR share (5.44% against 2.5%, over the outer partitions), setup (-13.1 ps in the Ns loop), hold at FF (-13.3 ps on 89 endpoints), slew (84 pins at SS), port skew (77 ps against 44 ps), routing and LVS (7 shorts and 3 spacing faults where top wires reach the partition pins beside the partitions' M5 supply straps, one M6 short) and DRC (902 markers of the M6 width rule in the spine's grid). The r13 database was made before the placement hook renamed the nets that clashed with the spine's `scan_out` ports, so its two such nets were renamed on the final database by a script run by hand, as its record says. A rebuild from this checkout renames them at placement and has not been run.
+- The link registers in the outer channels are clocked about 115 ps after the spine's mean, because the tree builder's nets to them cross the inner partitions, where no buffer can stand.
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
 - The partition starts at 43% utilization against 53%. With 20,000 cells at synthesis (against the 26,000 estimate) and the 104 um minimum height, 2:1 and 53% can't both hold, and the shape was kept.
 - Two mutants of the top's draw survive: the shifter's header-flag enable (`emit & header_beat`) and its context-lane load (`newest_valid && newest_sop`). In legal traffic both registers hold the same value with or without the mutation when it is used, so no test at the ports separates them.
