@@ -1,7 +1,7 @@
 Orache-LAC design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second review of the plan added DR-12 and DR-13. Each finding was shown with a concrete failing case. The plan was changed as stated, and each row names the test or run that covers it. The bench cases, the four-state reset simulation and the placement checks run in CI. The partition has since been through its clock tree, routing and full sign-off (run r07): its SRAM clocks came out between 0 and 45 ps after their registers rather than 50 ps ahead, with 2,372 hold buffers after the tree (DR-11), and its IR drop of 1.07% misses its 0.5% share (DR-9). The rows that rest on the routed top (DR-1 detailed route, DR-9 at the top, DR-11 at the templates) have not been run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second review of the plan added DR-12 and DR-13. Each finding was shown with a concrete failing case. The plan was changed as stated, and each row names the test or run that covers it. The bench cases, the four-state reset simulation and the placement checks run in CI. The partition has since been through its clock tree, routing and full sign-off (run r07): its SRAM clocks came out between 0 and 45 ps after their registers rather than 50 ps ahead, with 2,372 hold buffers after the tree (DR-11), and its IR drop of 1.07% misses its 0.5% share (DR-9). The top was routed in run r13. Its detailed route reported no pin access fault at the template macros (DR-1), and left 10 markers, all at the partitions' link edges. Its IR drop of 5.44% misses the top's 2.5% share (DR-9). Hold repair added 5,771 buffers after the tree and 1,588 after global route, of which only a handful reached the template inputs, while most went to scan inputs (DR-11, counted in run r10).
 
 .. list-table::
    :header-rows: 1

@@ -109,7 +109,7 @@ The 40 chains use mux-D flops and shift at 100 MHz, with 4 ns input and output d
 Open items
 ----------
 
-The design is not yet signed off. The partition has a routed GDS and a full sign-off run (run r07); the top has been placed and its clock tree built, but not routed (run r08). The figures below come from those runs, and a target with no run says so.
+The design is not yet signed off. The partition has a routed GDS and a full sign-off run (run r07); the top has been routed to GDS and run through its full sign-off and a flat timing run of both levels (run r13). The figures below come from those runs, and a target with no run says so.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,10 @@ The design is not yet signed off. The partition has a routed GDS and a full sign
      - -3.0 ps (r07)
    * - setup and hold, top
      - as above
-     - not run (no routed top)
+     - -13.1 ps at SS, -13.3 ps at FF (r13)
+   * - flat timing, every partition port in all four instances
+     - the partition's port budgets
+     - all met at SS; hold at FF -50 ps on the inner pipes' ``rsp_*`` inputs (r13)
    * - first ingress beat to first egress beat
      - 18 cycles
      - 18 on every pipe (sign-off bench, r07)
@@ -137,7 +140,7 @@ The design is not yet signed off. The partition has a routed GDS and a full sign
      - 6 on every pipe (bench probes)
    * - static IR drop
      - 2.5% top, 0.5% partition
-     - partition 1.07% (r07); top not run
+     - partition 1.07% (r07); top 5.44% (r13)
    * - SLVT share of cells, each level
      - 28%
      - 0% in the routed partition and the placed top
