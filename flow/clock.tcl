@@ -252,7 +252,14 @@ report_worst_slack -min
 
 # Repair setup, then hold at both corners with a margin for flat timing
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Free the kit's delay cells for hold repair. The dont-use pattern *xp* bars them with the
+# weak drives, yet HB4xp67 gives three times the delay of BUFx2 at FF for 1.4 times its
+# area, so an input's hold chain takes a third of the cells. Hold repair keeps 50 ps of
+# setup slack on the paths it lengthens, because chains of delay cells lost up to 60 ps to
+# slower edges and longer wires once legalized (run r18).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -setup_margin 50 -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 settle_fences $known_cells
 detailed_placement -max_displacement {30 90}
 check_placement -verbose

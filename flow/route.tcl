@@ -55,6 +55,7 @@ if {$route_repair} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   settle_fences $known_cells
   detailed_placement -max_displacement {30 90}
