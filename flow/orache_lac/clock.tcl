@@ -36,6 +36,158 @@ foreach iterm [$port_net getITerms] {
 [$tree_root findITerm A] connect $port_net
 [$tree_root findITerm Y] connect $tree_net
 
+# Take the registers beyond the spine band off the tree. The tree builder reaches those in
+# the outer channels and the die's side strips over the inner partitions, where no buffer
+# can stand, so they came 100 to 160 ps after the spine's mean (run r13). They get feeds of
+# their own below, laid along the west strip and the channels.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partition_masters} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set partition_boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $partition_boxes]
+lassign $partition_boxes south_outer south_inner north_inner north_outer
+set band_bottom [$south_inner yMax]
+set band_top [$north_inner yMin]
+set outer_sinks [dict create north {} south {}]
+set gated_outer 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $band_bottom && $y < $band_top} continue
+
+  # Leave a register behind a clock gate on its gated branch
+  if {$tree_net ni [tree_ancestors [$clock_pin getNet]]} {
+    incr gated_outer
+    continue
+  }
+  $clock_pin disconnect
+  dict lappend outer_sinks [expr {$y >= $band_top ? "north" : "south"}] [list $clock_pin $x $y]
+}
+
+# Remove the tree's buffers that drive nothing now
+proc prune_buffers {} {
+  global block
+  set pruned 0
+  set found 1
+  while {$found > 0} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [$output getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr found
+    }
+    incr pruned $found
+  }
+  return $pruned
+}
+set pruned [prune_buffers]
+puts [format "clock: %d north and %d south registers beyond the spine band taken off the tree, %d tree buffers removed, %d gated left" \
+  [llength [dict get $outer_sinks north]] [llength [dict get $outer_sinks south]] $pruned $gated_outer]
+
+# Lift the register tree's late leaves one level, onto the net above their driver. With the
+# outer registers gone, some leaf nets of the spine are left long for what they drive, and
+# their registers came 45 to 50 ps after the mean.
+proc leaf_offsets {leaves} {
+  sta::worst_slack_cmd max
+  set means [dict create SS [mean_clock_arrival clk SS] FF [mean_clock_arrival clk FF]]
+  set offsets [dict create]
+  foreach leaf $leaves {
+    lassign $leaf buffer sink
+    set pin [sta::find_pin [$sink getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set worst 0.0
+    foreach corner {SS FF} {
+      set offset [expr {[dict get $times clk $corner] * 1e12 - [dict get $means $corner]}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    dict set offsets $buffer $worst
+  }
+  return $offsets
+}
+estimate_parasitics -placement
+set register_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+  set leaf_net [[$inst findITerm Y] getNet]
+  if {$tree_net ni [tree_ancestors $leaf_net]} continue
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend register_leaves [list $inst $iterm]
+      break
+    }
+  }
+}
+
+# Try each late branch on its own, latest first, and keep a lift only where the worst leaf
+# under the net above gets closer to the mean. Lifting every late leaf at once loaded the
+# nets above, so that their other branches came late instead.
+proc worst_offset {offsets buffers} {
+  set worst 0.0
+  foreach buffer $buffers {
+    set worst [expr {max($worst, abs([dict get $offsets $buffer]))}]
+  }
+  return $worst
+}
+set offsets [leaf_offsets $register_leaves]
+set late_branches [dict create]
+foreach leaf $register_leaves {
+  set buffer [lindex $leaf 0]
+  if {[dict get $offsets $buffer] < 20.0} continue
+  set parent [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  dict lappend late_branches $parent $buffer
+}
+set ranked {}
+dict for {parent buffers} $late_branches {
+  lappend ranked [list $parent $buffers [worst_offset $offsets $buffers]]
+}
+set lifted_count 0
+set tried_count 0
+foreach branch [lsort -real -decreasing -index 2 $ranked] {
+  lassign $branch parent buffers
+  set above [$parent findITerm A]
+  if {$above eq "NULL" || [$above getNet] eq "NULL"} continue
+  set above_net [$above getNet]
+  set affected {}
+  foreach leaf $register_leaves {
+    if {$above_net in [tree_ancestors [[[lindex $leaf 0] findITerm A] getNet]]} {
+      lappend affected [lindex $leaf 0]
+    }
+  }
+  set before [worst_offset $offsets $affected]
+  set original [[[lindex $buffers 0] findITerm A] getNet]
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $above_net
+  }
+  estimate_parasitics -placement
+  set trial [leaf_offsets $register_leaves]
+  incr tried_count [llength $buffers]
+  if {[worst_offset $trial $affected] < $before} {
+    set offsets $trial
+    incr lifted_count [llength $buffers]
+  } else {
+    foreach buffer $buffers {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $original
+    }
+    estimate_parasitics -placement
+  }
+}
+set pruned [prune_buffers]
+estimate_parasitics -placement
+set offsets [dict values [leaf_offsets $register_leaves]]
+puts [format "clock: %d of %d late leaves lifted, %d buffers left without loads removed, register leaves now %+.1f to %+.1f ps from the mean" \
+  $lifted_count $tried_count $pruned [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
 # Feed each partition clock pin through a buffer of its own beside the pin, from a
 # partition root beside the clock port
 set partition_root [odb::dbInst_create $block $feed_master clkbuf_partition_root]
@@ -73,7 +225,156 @@ foreach entry $partition_clocks {
 # corners as the spine's tree does. Wire-heavy feeds left the partitions late at FF (run r08).
 global_connect
 estimate_parasitics -placement
+
+# Hide the register tree from this repair, which is meant for the feeds. The repeaters that
+# it put on the tree's own nets, next to their drivers, left whole branches of the spine 40
+# to 75 ps after the mean.
+[$tree_root findITerm A] disconnect
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
+[$tree_root findITerm A] connect $port_net
+estimate_parasitics -placement
+
+# Feed the registers beyond the spine band from an outer root beside the clock port. Each
+# side gets a trunk up the west strip and along its outer channel, with a buffer every 40 um
+# in rows that no partition covers. Registers in a channel hang in clusters along x, those
+# in the side strips in clusters along y, each cluster on a leaf buffer of its own.
+set outer_root [odb::dbInst_create $block $feed_master clkbuf_outer_root]
+set outer_net [odb::dbNet_create $block clknet_outer_root]
+$outer_net setSigType CLOCK
+$outer_root setLocation [expr {[$port_box xMax] + round(2.0 * $dbu)}] [expr {[$port_box yMin] - round(0.27 * $dbu)}]
+$outer_root setPlacementStatus PLACED
+[$outer_root findITerm A] connect $port_net
+[$outer_root findITerm Y] connect $outer_net
+
+set core_box [$block getCoreArea]
+set trunk_step [expr {round(40.0 * $dbu)}]
+set leaf_span [expr {round(20.0 * $dbu)}]
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+set outer_leaves [dict create north {} south {}]
+set outer_heads [dict create]
+foreach side {north south} {
+  set sinks [dict get $outer_sinks $side]
+  if {[llength $sinks] == 0} continue
+  if {$side eq "north"} {
+    set channel_y [expr {([$north_inner yMax] + [$north_outer yMin]) / 2}]
+    set channel_low [$north_inner yMax]
+    set channel_high [$north_outer yMin]
+  } else {
+    set channel_y [expr {([$south_outer yMax] + [$south_inner yMin]) / 2}]
+    set channel_low [$south_outer yMax]
+    set channel_high [$south_inner yMin]
+  }
+
+  # Cut the channel's registers into clusters along x, the others along y
+  set in_channel {}
+  set beside {}
+  foreach sink $sinks {
+    lassign $sink pin x y
+    if {$y >= $channel_low && $y < $channel_high} {
+      lappend in_channel $sink
+    } else {
+      lappend beside $sink
+    }
+  }
+  set clusters {}
+  set beside [lsort -integer -index 1 [lsort -integer -index 2 $beside]]
+  foreach {group axis} [list [lsort -integer -index 1 $in_channel] 1 $beside 2] {
+    set cluster {}
+    foreach sink $group {
+      if {[llength $cluster] > 0 && ([llength $cluster] >= 16 || \
+          [lindex $sink $axis] - [lindex $cluster 0 $axis] > $leaf_span || \
+          ($axis == 2 && abs([lindex $sink 1] - [lindex $cluster 0 1]) > $leaf_span))} {
+        lappend clusters $cluster
+        set cluster {}
+      }
+      lappend cluster $sink
+    }
+    if {[llength $cluster] > 0} {
+      lappend clusters $cluster
+    }
+  }
+
+  # Lay the trunk from the port up the west strip, then east along the channel as far as
+  # the last cluster, and down the east strip where clusters stand there
+  set strip_x [$core_box xMin]
+  set east_x [expr {[$core_box xMax] - [$feed_master getWidth]}]
+  set far_x $strip_x
+  set far_y $channel_y
+  foreach cluster $clusters {
+    foreach sink $cluster {
+      set far_x [expr {max($far_x, [lindex $sink 1])}]
+      if {[lindex $sink 1] >= [$south_inner xMax]} {
+        set far_y [expr {$side eq "north" ? min($far_y, [lindex $sink 2]) : max($far_y, [lindex $sink 2])}]
+      }
+    }
+  }
+  set path [list [list $strip_x [$port_box yMin]] [list $strip_x $channel_y] [list [expr {min($far_x, $east_x)}] $channel_y]]
+  if {$far_y != $channel_y} {
+    lappend path [list $east_x $far_y]
+  }
+  set taps {}
+  set previous $outer_net
+  set count 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set steps [expr {max(1, int(ceil(double($length) / $trunk_step)))}]
+    for {set step [expr {$count == 0 ? 0 : 1}]} {$step <= $steps} {incr step} {
+      set x [expr {$x1 + ($x2 - $x1) * $step / $steps}]
+      set y [expr {$y1 + ($y2 - $y1) * $step / $steps}]
+      set repeater [odb::dbInst_create $block $feed_master "clkbuf_outer_${side}_[incr count]"]
+      set net [odb::dbNet_create $block "clknet_outer_${side}_$count"]
+      $net setSigType CLOCK
+      $repeater setLocation [expr {min($x, $east_x)}] $y
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $previous
+      [$repeater findITerm Y] connect $net
+      lappend taps [list $net $x $y]
+      set previous $net
+      if {$count == 1} {
+        dict set outer_heads $side $repeater
+      }
+    }
+  }
+
+  # Hang each cluster's leaf on the nearest trunk buffer
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $cluster {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set leaf_x [expr {$sum_x / [llength $cluster]}]
+    set leaf_y [expr {$sum_y / [llength $cluster]}]
+    set nearest ""
+    set nearest_distance 1e12
+    foreach tap $taps {
+      lassign $tap net x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+    }
+    set index [expr {[llength [dict get $outer_leaves $side]] + 1}]
+    set leaf [odb::dbInst_create $block $leaf_master "clkbuf_outer_${side}_leaf_$index"]
+    set leaf_net [odb::dbNet_create $block "clknet_outer_${side}_leaf_$index"]
+    $leaf_net setSigType CLOCK
+    $leaf setLocation $leaf_x $leaf_y
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $nearest
+    [$leaf findITerm Y] connect $leaf_net
+    foreach sink $cluster {
+      [lindex $sink 0] connect $leaf_net
+    }
+    dict lappend outer_leaves $side [list $leaf [lindex $cluster 0 0]]
+  }
+  puts [format "clock: %s outer feed with %d trunk buffers and %d leaves" $side $count [llength [dict get $outer_leaves $side]]]
+}
+global_connect
 
 # Legalize the new buffers before balancing. Those placed over a partition move up to 60 um
 # to the nearest row, which left the outer pins 42 ps after the inner ones (run r10).
@@ -158,6 +459,83 @@ while {$root_stages < 30} {
     break
   }
   set offsets $trial
+}
+
+# Delay the outer feeds until their registers see the clock at the mean arrival of all
+# registers, at both corners. Stages common to a side go behind its first trunk buffer,
+# the rest beside each leaf, in two rounds that take up the change in load.
+proc pin_arrival {iterm corner} {
+  set pin [sta::find_pin [$iterm getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set stage_delays [dict create SS $stage_delay FF $stage_delay]
+foreach name {clkbuf_root_delay_1 clkbuf_partition_delay_1} {
+  set stage [$block findInst $name]
+  if {$stage eq "NULL"} continue
+  foreach corner {SS FF} {
+    dict set stage_delays $corner [expr {[pin_arrival [$stage findITerm Y] $corner] - [pin_arrival [$stage findITerm A] $corner]}]
+  }
+  break
+}
+puts [format "clock: delay stage %.1f ps at SS and %.1f ps at FF" [dict get $stage_delays SS] [dict get $stage_delays FF]]
+set outer_count 0
+foreach side {north south} {
+  if {![dict exists $outer_heads $side]} continue
+  set room 1e9
+  foreach corner {SS FF} {
+    set target [mean_clock_arrival clk $corner]
+    foreach leaf [dict get $outer_leaves $side] {
+      set room [expr {min($room, ($target - [pin_arrival [lindex $leaf 1] $corner]) / [dict get $stage_delays $corner])}]
+    }
+  }
+  set head_input [[dict get $outer_heads $side] findITerm A]
+  for {set stage 0} {$stage < int(floor($room))} {incr stage} {
+    add_delay_stage $head_input "clkbuf_outer_delay_[incr outer_count]"
+  }
+}
+foreach round {1 2} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set targets [dict create SS [mean_clock_arrival clk SS] FF [mean_clock_arrival clk FF]]
+  foreach side {north south} {
+    foreach leaf [dict get $outer_leaves $side] {
+      lassign $leaf buffer sink
+      set arrivals [dict create SS [pin_arrival $sink SS] FF [pin_arrival $sink FF]]
+      set best 0
+      set best_error 1e9
+      for {set stages 0} {$stages <= 12} {incr stages} {
+        set error 0.0
+        foreach corner {SS FF} {
+          set off [expr {[dict get $arrivals $corner] + $stages * [dict get $stage_delays $corner] - [dict get $targets $corner]}]
+          set error [expr {max($error, abs($off))}]
+        }
+        if {$error < $best_error} {
+          set best $stages
+          set best_error $error
+        }
+      }
+      for {set stage 0} {$stage < $best} {incr stage} {
+        add_delay_stage [$buffer findITerm A] "clkbuf_outer_delay_[incr outer_count]"
+      }
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach corner {SS FF} {
+  set target [mean_clock_arrival clk $corner]
+  set arrivals {}
+  foreach side {north south} {
+    foreach leaf [dict get $outer_leaves $side] {
+      lappend arrivals [expr {[pin_arrival [lindex $leaf 1] $corner] - $target}]
+    }
+  }
+  puts [format "clock: outer registers %+.1f to %+.1f ps from the mean at %s, %d delay stages" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $corner $outer_count]
 }
 detailed_placement
 estimate_parasitics -placement
