@@ -68,7 +68,7 @@ floorplan: $(PIPE)/2_floorplan.odb
 place: $(PIPE)/3_place.odb
 
 PIPE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
 
 $(PIPE)/3_place.png: $(PIPE)/3_place.odb scripts/place_image.py
 	klayout -zz -r scripts/place_image.py -rd def_file=$(PIPE)/3_place.def -rd image_file=$@ -rd width=1600 -rd lefs="$(PIPE_LEFS)"
@@ -90,7 +90,7 @@ $(PIPE)/4_route_congestion.png: $(PIPE)/4_route_check.log scripts/place_image.py
 
 route-check: $(PIPE)/4_route_congestion.png
 
-# Clock tree, routing, fill and stream of one level: build folder, block, the stage
+# Clock tree, routing, ECO, fill and stream of one level: build folder, block, the stage
 # scripts it shares with its setup, the variables it runs with, and its threads
 define layout
 $(1)/4_cts.inputs: $(1)/3_place.odb flow/clock.tcl flow/fences.tcl $(wildcard flow/$(2)/clock.tcl) $(3) FORCE
@@ -114,7 +114,14 @@ $(1)/5_route.odb: $(1)/5_route.inputs
 	$(4) BLOCK=$(2) BUILD=$(1) openroad -exit -no_init -threads $(5) -log $(1)/5_detail.log flow/detail_route.tcl > $(1)/5_detail.stdout
 	@grep "Number of violations" $(1)/5_detail.log | tail -1
 
-$(1)/6_final.inputs: $(1)/5_route.odb flow/finish.tcl $(3) FORCE
+$(1)/5_eco.inputs: $(1)/5_route.odb flow/eco.tcl flow/fences.tcl flow/views/parasitics.tcl flow/$(2)/eco.tcl $(wildcard flow/$(2)/route.tcl) $(3) FORCE
+	$$(record_inputs)
+
+$(1)/5_eco.odb: $(1)/5_eco.inputs $(UNPACKED_LIBS)
+	$(4) BLOCK=$(2) BUILD=$(1) openroad -exit -no_init -threads $(5) -log $(1)/5_eco.log flow/eco.tcl > $(1)/5_eco.stdout
+	@grep "^eco:" $(1)/5_eco.log
+
+$(1)/6_final.inputs: $(1)/5_eco.odb flow/finish.tcl $(3) FORCE
 	$$(record_inputs)
 
 $(1)/6_final.odb: $(1)/6_final.inputs
@@ -132,12 +139,14 @@ $(1)/6_final.gds: $(1)/6_final.odb $(1)/klayout.lyt $(7)
 	@mv $(1)/6_final.tmp.gds $$@
 endef
 
-CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
 $(eval $(call layout,$(PIPE),lac_pipe,$(PIPE_FLOW),,$(THREADS),$(PIPE_LEFS),$(CELL_GDS)))
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 cts: $(PIPE)/4_cts.odb
 route: $(PIPE)/5_route.odb
+eco: $(PIPE)/5_eco.odb
 final: $(PIPE)/6_final.odb
 gds: $(PIPE)/6_final.gds
 

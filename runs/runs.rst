@@ -186,3 +186,23 @@ Every run that decided something has a record beside this table. Slacks are at t
      - not run
      - not run
      - 104,621 um2 with the partitions, 82%
+   * - r18
+     - ``lac_pipe``
+     - d0c6f9a, see record
+     - ECO stage (full route after repair)
+     - -31.9 after the ECO route (extracted); +30.5 after the tree
+     - -476.7 after the ECO route
+     - -52.4 ps after the ECO route, 204 endpoints; 1,427 HB4xp67 after the tree
+     - none (30 passes)
+     - 0 router markers in 14 passes (38 min), 0 again after the ECO's full route
+     - 10,385 um2 after the tree, 46%
+   * - r19
+     - ``orache_lac``
+     - ce53420, see record (trial folder, partition views from r18's tree stage)
+     - global route (trial)
+     - +12.1 after the tree, +10.0 after global route repair
+     - not recorded
+     - -5.8 ps after the tree, 2,664 hold cells; +3.2 ps after global route repair
+     - none (30 passes)
+     - detailed route stopped at 20% of its first pass
+     - 105,091 um2 after the tree

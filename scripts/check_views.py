@@ -421,7 +421,7 @@ def check_liberty(args, abstract, report):
     for corner in corners:
         flat_script = os.path.join(args.work, f"flat_{corner}.tcl")
         with open(flat_script, "w") as script:
-            script.write(f"source flow/{PIPE}/setup.tcl\nsource flow/platform.tcl\nread_db {args.pipe_db}\n")
+            script.write(f"source flow/{PIPE}/setup.tcl\nlappend vt_list SLVT\nsource flow/platform.tcl\nread_db {args.pipe_db}\n")
             script.write(f"foreach lib [concat [corner_libs {corner}] $macro_libs] {{ read_liberty $lib }}\n")
             script.write(arc_constraints())
             script.write("source flow/views/parasitics.tcl\n")

@@ -7,12 +7,12 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 puts "flat_timing: corner $corner, partition from $pipe_out, top from $top_out"
 
-# Take Vt flavours and macros of both levels
+# Take Vt flavours and macros of both levels, with SLVT from the ECOs
 source flow/lac_pipe/setup.tcl
 set pipe_vts $vt_list
 set pipe_macros $macro_names
 source flow/orache_lac/setup.tcl
-set vt_list [lsort -unique [concat $vt_list $pipe_vts]]
+set vt_list [lsort -unique [concat $vt_list $pipe_vts SLVT]]
 set macro_names [lsort -unique [concat $macro_names $pipe_macros]]
 source flow/platform.tcl
 

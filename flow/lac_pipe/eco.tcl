@@ -1,1 +1,12 @@
 # Pipe partition ECO
+
+# Threshold swap on the failing setup paths, with SLVT cells kept to at most 28% of the
+# standard cells, the specification's limit
+set slvt_swap 1
+set slvt_limit 0.28
+set slvt_rounds 4
+set slvt_paths 200
+
+# Cells tried, in this order, on a hold endpoint that repair_timing leaves
+set hold_patch_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+

@@ -165,20 +165,26 @@ dict for {offset bottom} $macro_bottom {
       odb::dbSBox_create $swire $layer $left $y_end $right $top STRIPE
       incr trimmed
     }
+    # Shorten the pin shapes alike. A pin holds the shapes of many straps, so it is written
+    # again with all of them, or the other straps stop being pins (run r18 kept one).
     set bterm [$grid_block findBTerm $net_name]
-    set pins {}
     foreach pin [$bterm getBPins] {
+      set shapes {}
+      set touched 0
       foreach box [$pin getBoxes] {
+        set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] < $y_end} {
-          lappend pins [list $pin [$box getTechLayer] [$box xMin] [$box xMax] [$box yMax]]
+          lset shape 2 $y_end
+          set touched 1
         }
+        lappend shapes $shape
       }
-    }
-    foreach entry $pins {
-      lassign $entry pin layer left right top
+      if {!$touched} continue
       odb::dbBPin_destroy $pin
       set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $layer $left $y_end $right $top
+      foreach shape $shapes {
+        odb::dbBox_create $pin {*}$shape
+      }
       $pin setPlacementStatus FIRM
     }
   }

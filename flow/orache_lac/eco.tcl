@@ -1,1 +1,16 @@
 # Top level ECO
+
+# Threshold swap on the failing setup paths, with SLVT cells kept to at most 28% of the
+# standard cells, the specification's limit. The partitions are hard macros and keep
+# their own cells.
+set slvt_swap 1
+set slvt_limit 0.28
+set slvt_rounds 4
+set slvt_paths 200
+
+# Repair slew and load with the partition's margin in percent. The top's route stage
+# repairs with none, and what the ECO adds must stay under the limits on extracted wires.
+set slew_margin 20
+
+# Cells tried, in this order, on a hold endpoint that repair_timing leaves
+set hold_patch_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}

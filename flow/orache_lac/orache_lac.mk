@@ -58,7 +58,7 @@ $(TOP)/3_place_timing.txt: $(TOP)/3_place.odb flow/orache_lac/report.tcl
 top-report: $(TOP)/3_place_timing.txt
 
 TOP_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_R_1x_220121a.lef fakeram7_64x256.lef) $(abspath $(TOP_VIEWS))/lac_pipe.lef
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) $(abspath $(TOP_VIEWS))/lac_pipe.lef
 
 $(TOP)/3_place.png: $(TOP)/3_place.odb scripts/place_image.py
 	klayout -zz -r scripts/place_image.py -rd def_file=$(TOP)/3_place.def -rd image_file=$@ -rd width=700 -rd lefs="$(TOP_LEFS)"
@@ -73,12 +73,13 @@ top-early: $(TOP)/1_synth.v $(TOP)/3_place.odb
 clean-orache_lac:
 	rm -rf $(TOP)
 
-# Clock tree, routing, fill and stream, with the partition's GDS merged in
+# Clock tree, routing, ECO, fill and stream, with the partition's GDS merged in
 TOP_ENV := PARTITION_VIEWS=$(TOP_VIEWS) THREADS=$(TOP_THREADS)
 $(eval $(call layout,$(TOP),orache_lac,$(TOP_FLOW) $(PIPE_VIEWS),$(TOP_ENV),$(TOP_THREADS),$(TOP_LEFS),$(CELL_GDS) $(PIPE)/6_final.gds))
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds

@@ -1,6 +1,9 @@
 # Partition timing model
 
 source flow/lac_pipe/setup.tcl
+
+# Read the SLVT views too, because the ECO may swap cells to SLVT
+lappend vt_list SLVT
 source flow/platform.tcl
 set views $::env(VIEWS)
 set corner $::env(CORNER)

@@ -1,6 +1,9 @@
 # Mode constraints of one level
 
 source flow/$::env(BLOCK)/setup.tcl
+
+# Read the SLVT views too, because the ECO may swap cells to SLVT
+lappend vt_list SLVT
 source flow/platform.tcl
 set mode $::env(MODE)
 set out $::env(OUT)

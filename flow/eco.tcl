@@ -1,0 +1,586 @@
+# Post-route ECO stage
+
+source flow/$::env(BLOCK)/setup.tcl
+source flow/$::env(BLOCK)/eco.tcl
+if {$slvt_swap} {
+  lappend vt_list SLVT
+}
+source flow/platform.tcl
+source flow/fences.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+set start_time [clock seconds]
+
+if {![info exists slew_margin]} {
+  set slew_margin 0
+}
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+
+read_db $build/5_route.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Add the SLVT cell views, which the routed database doesn't hold
+if {$slvt_swap && [$db findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+
+# Slow corner for setup and slew, fast corner for hold
+define_corners SS FF
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner SS $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner FF $lib
+}
+
+# Routed wires, kept aside as copies in the block
+proc save_wires {} {
+  set block [ord::get_db_block]
+  set saved [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set saved [$net getName] $copy
+  }
+  return $saved
+}
+
+# Put the saved wires back on their nets, except on the nets listed to be routed again
+proc restore_wires {saved dropped} {
+  set block [ord::get_db_block]
+  set kept 0
+  dict for {name copy} $saved {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $dropped $name]} {
+      odb::dbWire_destroy $copy
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+    incr kept
+  }
+  return $kept
+}
+
+# Extract the routed wires with the kit's rules, then time both corners from the written SPEF
+proc read_routed_parasitics {spef} {
+  global platform_dir
+  source flow/views/parasitics.tcl
+  write_spef $spef
+  read_spef -corner SS $spef
+  read_spef -corner FF $spef
+}
+
+# Report the figures that the ECO repairs, and stop on one that can't be read
+proc report_figures {label} {
+  set figures [dict create \
+    setup_wns [worst_slack -max -corner SS] \
+    setup_tns [total_negative_slack -max -corner SS] \
+    hold_wns [worst_slack -min -corner FF] \
+    hold_endpoints [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count]]
+  dict for {name value} $figures {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      puts "eco: $label $name can't be read ($value)"
+      exit 1
+    }
+  }
+  puts [format "eco: %s setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF, %d hold endpoints below zero at either corner, %d slew violations" \
+    $label [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns] \
+    [dict get $figures hold_endpoints] [dict get $figures slew]]
+  return $figures
+}
+
+# Count the standard cells as the target check does, without fill, decaps and taps
+proc cell_counts {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock] || ![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+
+proc report_slvt {label} {
+  lassign [cell_counts] cells slvt
+  puts [format "eco: %s SLVT %d of %d cells, %.1f%%" $label $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+# Placement of every instance and the pin shapes of every signal net, to find what a repair changed
+proc instance_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend shapes "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend shapes [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $shapes]
+  }
+  return $pins
+}
+
+# Time the routed wires. The copies are taken first because extraction rewrites every wire in
+# place, and the detailed router then finds pins of the rewritten wires unconnected.
+set saved_wires [save_wires]
+read_routed_parasitics $build/5_eco_route.spef
+
+# Read the constraints after the parasitics, because the port budgets count from the
+# mean clock arrival at the registers
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set before [report_figures "before repair"]
+report_slvt "before repair"
+
+# Write the database unchanged when every figure is met
+if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0 && [dict get $before slew] == 0} {
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  puts "eco: nothing to repair, $build/5_route.odb copied unchanged to $build/5_eco.odb"
+  exit
+}
+
+# Swap cells of failing setup paths to the SLVT cell of the same footprint, worst path first.
+# The SLVT cell has the same pins, so its wires stay as they are.
+set swapped 0
+if {$slvt_swap} {
+  lassign [cell_counts] cells slvt_cells
+  set slvt_budget [expr {int(floor($slvt_limit * $cells)) - $slvt_cells}]
+  set slvt_masters [dict create]
+  for {set round 1} {$round <= $slvt_rounds && $slvt_budget > 0} {incr round} {
+    if {[worst_slack -max -corner SS] >= $setup_margin} break
+    set round_swaps 0
+    set path_ends [find_timing_paths -path_delay max -scenes SS -sort_by_slack -slack_max $setup_margin \
+      -group_path_count $slvt_paths -endpoint_path_count 1]
+    foreach path_end $path_ends {
+      # Walk from the endpoint back to the startpoint, which keeps the clock tree out
+      set startpoint [get_full_name [get_property $path_end startpoint]]
+      set data_pins {}
+      foreach pin [[$path_end path] pins] {
+        lappend data_pins $pin
+        if {[get_full_name $pin] eq $startpoint} break
+      }
+      foreach pin $data_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $slvt_budget <= 0} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch] || [$master isBlock]} continue
+
+        # Find the SLVT master once per master, with equal size and equal pin shapes
+        set name [$master getName]
+        if {![dict exists $slvt_masters $name]} {
+          set target "NULL"
+          if {[regexp {^(.*_ASAP7_75t)_(L|R)$} $name -> stem]} {
+            set target [$db findMaster ${stem}_SL]
+          }
+          if {$target ne "NULL" && ([$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight])} {
+            set target "NULL"
+          }
+          if {$target ne "NULL" && [llength [get_lib_cells -quiet */${stem}_SL]] == 0} {
+            set target "NULL"
+          }
+          foreach mterm [$master getMTerms] {
+            if {$target eq "NULL"} break
+            set other [$target findMTerm [$mterm getName]]
+            if {$other eq "NULL"} {
+              set target "NULL"
+              break
+            }
+            foreach side {mterm other} {
+              set pin_shapes($side) {}
+              foreach mpin [[set $side] getMPins] {
+                foreach box [$mpin getGeometry] {
+                  lappend pin_shapes($side) [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+              }
+            }
+            if {[lsort $pin_shapes(mterm)] ne [lsort $pin_shapes(other)]} {
+              set target "NULL"
+            }
+          }
+          dict set slvt_masters $name $target
+        }
+        set target [dict get $slvt_masters $name]
+        if {$target eq "NULL"} continue
+        $inst swapMaster $target
+        incr round_swaps
+        incr swapped
+        incr slvt_budget -1
+      }
+    }
+    puts [format "eco: SLVT round %d swapped %d cells, setup WNS %.1f ps at SS" $round $round_swaps [worst_slack -max -corner SS]]
+    if {$round_swaps == 0} break
+  }
+  report_slvt "after the threshold swap"
+
+  # Keep the repairs off SLVT, so that the share stays where the swap left it
+  set_dont_use {*_ASAP7_75t_SL}
+}
+
+# Leave the database with global routes only while the repair runs. An incremental global
+# route removes the wire of every net that a repair move touches, including the moves that
+# it takes back, so the wires stay aside and only the changed nets lose theirs.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $saved_wires] routed wires kept aside"
+
+# Route settings of the full route
+if {[file exists flow/$design/route.tcl]} {
+  source flow/$design/route.tcl
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+source $platform_dir/setRC.tcl
+
+# Load the global routes that the routed wires follow, for the repairs to edit, and estimate
+# the nets that the repairs change from placement. Those guides miss pins that share a
+# routing cell, which stopped repair_design (RSZ-0074) when it estimated from them (run r18).
+# The extracted parasitics then go back on every net. This comes after the threshold swap,
+# because the resizer refuses to start on nets that the swap left to be estimated (EST-0104).
+estimate_parasitics -global_routing
+estimate_parasitics -placement
+read_spef -corner SS $build/5_eco_route.spef
+read_spef -corner FF $build/5_eco_route.spef
+
+# Record cells, placement and net pins before the repairs
+set known_cells [cell_names]
+set places_before [instance_places]
+set pins_before [net_pins]
+
+# Repair setup, slew and load, then hold, with the global router following every edit
+global_route -start_incremental
+
+# Registers behind a clock gate, through the buffers of its branch
+proc gated_registers {gate} {
+  set registers {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] eq $net} {
+        lappend registers [$inst findITerm CLK]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# Mean rising arrival at SS over a list of clock pins, in ps
+proc mean_arrival {clock_pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach clock_pin $clock_pins {
+    set pin [sta::find_pin [$clock_pin getName]]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set sum [expr {$sum + [dict get $arrivals clk SS] * 1e12}]
+  }
+  return [expr {$sum / [llength $clock_pins]}]
+}
+
+# Delay each clock gate until its registers come within 15 ps of the registers' mean at SS on
+# the extracted wires. The tree builder hangs a gate early by the latency that it estimates
+# for the gate's own branch, and once routed the response register's branch came 88 ps
+# before the mean, against the 44 ps allowed for port registers (run r18).
+set gate_delay_master [lindex [get_lib_cells */[lindex $clock_buffers 0]] 0]
+set gate_delays 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set registers [gated_registers $gate]
+  if {[llength $registers] == 0} continue
+  set clock_input [$gate findITerm CLK]
+  set box [$clock_input getBBox]
+  set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+  for {set stage 0} {$stage < 8} {incr stage} {
+    set offset [expr {[mean_arrival $registers] - [mean_clock_arrival clk SS]}]
+    if {$offset > -15.0} break
+    set buffer [insert_buffer -buffer_cell $gate_delay_master -load_pins [list [sta::find_pin [$clock_input getName]]] \
+      -location $location -buffer_name gate_delay]
+    incr gate_delays
+  }
+  puts [format "eco: %s's %d registers %+.1f ps from the mean at SS after %d delay stages" \
+    [$gate getName] [llength $registers] [expr {[mean_arrival $registers] - [mean_clock_arrival clk SS]}] $stage]
+}
+
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# Hold every cell that the repairs left in place. Hold repair legalizes the whole block
+# itself, and would otherwise push old cells, clock buffers among them, aside for its buffers.
+set locked {}
+dict for {name place} [instance_places] {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
+  if {[dict get $places_before $name] eq $place} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# Hold repair takes the kit's delay cells, as in the tree stage
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Hold repair can give up on a few endpoints (RSZ-0064). Buffer each one alone where its
+# setup slack allows it, and take the buffer out again where it doesn't. The endpoints are
+# collected first, because every buffer invalidates the paths found before it.
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -scenes FF -sort_by_slack -slack_max 0 \
+  -group_path_count 200 -endpoint_path_count 1] {
+  set iterm [sta::sta_to_db_pin [$path_end pin]]
+  if {$iterm ne "NULL"} {
+    lappend hold_ends $iterm
+  }
+}
+foreach cell $hold_patch_cells {
+  if {[llength [get_lib_cells -quiet */$cell]] == 0} {
+    puts "eco: hold buffer $cell has no Liberty view"
+    exit 1
+  }
+}
+set patched 0
+set dbu [$block getDbUnitsPerMicron]
+foreach iterm $hold_ends {
+  set pin [sta::find_pin [$iterm getName]]
+  set hold_slack [get_property $pin slack_min]
+  if {$hold_slack >= 0} continue
+  set box [$iterm getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  foreach cell $hold_patch_cells {
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [list $pin] \
+      -location $location -buffer_name eco_hold]
+    if {[get_property $pin slack_max] >= 0 && [get_property $pin slack_min] > $hold_slack} {
+      incr patched
+      break
+    }
+    remove_buffers [list $buffer]
+  }
+}
+puts "eco: [llength $hold_ends] hold endpoints left at FF, $patched buffered alone"
+
+# Find the cells that the repairs added, resized or moved, by 5 um bins of the core
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set changed_cells 0
+set changed_bins [dict create]
+dict for {name place} [instance_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    incr changed_cells
+    lassign $place x y
+    dict set changed_bins "[expr {$x / $bin}] [expr {$y / $bin}]" 1
+  }
+}
+
+# Write the database without placement or routing changes when only thresholds were swapped
+if {$changed_cells == 0 && [net_pins] eq $pins_before} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  restore_wires $saved_wires {}
+  report_figures "after repair"
+  report_slvt "after repair"
+  write_db $build/5_eco.odb
+  puts "eco: no cell added or moved, $swapped threshold swaps, no routing changed"
+  exit
+}
+
+# Legalize the new and resized cells around the held ones
+settle_fences $known_cells
+
+# Free the held cells around the changed ones and legalize again where a row has no site
+# left for a new cell. Their nets then count as changed and are routed again.
+if {[catch {detailed_placement -max_displacement {30 90}} message]} {
+  set freed 0
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $bin}]
+    set row [expr {$y / $bin}]
+    foreach {dx dy} {-1 -1 -1 0 -1 1 0 -1 0 0 0 1 1 -1 1 0 1 1} {
+      if {[dict exists $changed_bins "[expr {$column + $dx}] [expr {$row + $dy}]"]} {
+        $inst setPlacementStatus PLACED
+        incr freed
+        break
+      }
+    }
+  }
+  puts "eco: legalization with every old cell held failed ($message), $freed cells near the changes freed"
+  detailed_placement -max_displacement {30 90}
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+puts "eco: $changed_cells cells added or resized, [llength $locked] held in place before legalization"
+
+# Route again globally every net whose pins changed or moved. The global router follows the
+# edits itself and keeps the guides of a net whose pins stayed in their grid cells.
+global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
+set rerouted [dict create]
+dict for {name shapes} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $shapes} {
+    dict set rerouted $name 1
+  }
+}
+
+# Free also the wires of every net on a cell within 1 um of a cell that the repairs added,
+# resized or moved. Kept wires over a resized cell's new pins left them without access
+# point (DRT-1231 on a flop's D pin, run r18). The areas are looked up by 5 um bins.
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set areas_by_bin [dict create]
+dict for {name place} [instance_places] {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+  set box [[$block findInst $name] getBBox]
+  set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  for {set column [expr {[lindex $area 0] / $bin}]} {$column <= [lindex $area 2] / $bin} {incr column} {
+    for {set row [expr {[lindex $area 1] / $bin}]} {$row <= [lindex $area 3] / $bin} {incr row} {
+      dict lappend areas_by_bin "$column $row" $area
+    }
+  }
+}
+set near_nets 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach column [lsort -unique [list [expr {[$box xMin] / $bin}] [expr {[$box xMax] / $bin}]]] {
+    foreach row [lsort -unique [list [expr {[$box yMin] / $bin}] [expr {[$box yMax] / $bin}]]] {
+      if {![dict exists $areas_by_bin "$column $row"]} continue
+      foreach area [dict get $areas_by_bin "$column $row"] {
+        lassign $area x_min y_min x_max y_max
+        if {[$box xMax] >= $x_min && [$box xMin] <= $x_max && [$box yMax] >= $y_min && [$box yMin] <= $y_max} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    incr near_nets
+  }
+}
+puts "eco: $near_nets more nets on cells beside the changed ones to route"
+
+report_figures "after repair, estimated"
+report_slvt "after repair"
+
+# Drop every kept wire and route the whole block again on a fresh global route
+proc route_everything {saved} {
+  global congestion_iterations build
+  dict for {name copy} $saved {
+    odb::dbWire_destroy $copy
+  }
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/5_eco_congestion.rpt
+}
+
+# Route the changed nets among the kept wires, or every net where the level asks for it. A
+# detailed route among kept wires whose guides a fresh global route had replaced stopped on
+# pins without access point (DRT-1231) and stuck at 1,180 markers (run r18), so a failed
+# route among kept wires is followed by a full one.
+if {![info exists eco_route]} {
+  set eco_route changed
+}
+if {$eco_route eq "full"} {
+  route_everything $saved_wires
+  puts "eco: [dict size $rerouted] nets changed, every net routed again"
+} else {
+  set kept [restore_wires $saved_wires $rerouted]
+  puts "eco: [dict size $rerouted] nets to route, $kept routed wires kept"
+}
+
+# Count the router's markers
+proc marker_count {report} {
+  if {![file exists $report]} {
+    puts "eco: no router report $report"
+    exit 1
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+# Give a route among kept wires 24 passes, where the partition's full route converged in 14
+set full_markers [marker_count $build/5_route_drc.rpt]
+set passes [expr {$eco_route eq "full" ? {} : {-droute_end_iter 24}}]
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $build/5_eco_drc.rpt
+  set transcript $build/5_eco_route_$attempt.txt
+  utl::teeFileBegin $transcript
+  set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log -verbose 1 {*}$passes} message]
+  utl::teeFileEnd
+  if {!$failed && [marker_count $build/5_eco_drc.rpt] <= $full_markers} break
+  if {$eco_route eq "full" || $attempt == 2} {
+    if {$failed} {
+      puts "eco: detailed route failed ($message)"
+      exit 1
+    }
+    break
+  }
+  if {$failed} {
+    puts "eco: detailed route among the kept wires failed ($message), every net routed again"
+  } else {
+    puts "eco: detailed route among the kept wires left [marker_count $build/5_eco_drc.rpt] violations, every net routed again"
+  }
+  route_everything {}
+  set passes {}
+}
+
+set eco_markers [marker_count $build/5_eco_drc.rpt]
+puts "eco: detailed route ended with $eco_markers violations, the full route with $full_markers"
+
+# Time the new wires, and put the router's own wires back after extraction
+set routed_wires [save_wires]
+read_routed_parasitics $build/5_eco_final.spef
+report_figures "after routing"
+restore_wires $routed_wires {}
+report_slvt "after routing"
+
+if {$eco_markers > $full_markers} {
+  write_db $build/5_eco_failed.odb
+  puts "eco: $eco_markers router violations against $full_markers in the full route, database kept as $build/5_eco_failed.odb"
+  exit 1
+}
+write_db $build/5_eco.odb
+puts [format "eco: wrote %s in %.1f min" $build/5_eco.odb [expr {([clock seconds] - $start_time) / 60.0}]]
