@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The first IR split left the top too little. Macro power alone is 96 mW on 0.12 mm2, and a 50 um bump pitch with point sources read 2.7% on a similar grid, while a partition fed at all its M5 straps drops about 0.2%.
      - minor
      - The top gets 2.5% and the partition 0.5%, and each bump feeds the grid over its 16 um pad shape.
-     - sign-off ``ir`` check at both levels, the project's script that adds the two drops
+     - sign-off ``ir`` check at both levels, the project's script that adds the two drops; the partition's r18 sign-off read the drop over one supply strap only, fixed in r20
    * - DR-10
      - The first partition regions overlapped. Two turned SRAMs with default halos needed 172 um beside a 35 um column in a 205 um outline, and the north band plus the west region came to 105 um of 103.
      - minor
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - At about five buffers for each fakeram input, hold repair would add some 5,300 buffers on the template inputs and 4,300 in each pipe, none of them in the size budget.
      - minor
      - SRAM clock pins join the register tree about 50 ps ahead of their drivers, the template write bus is buffered once before its fan-out, and the utilization leaves room for the rest.
-     - hold buffer count after clock tree synthesis in the run records (r07, r10, r16), hold at FF in sign-off; not met in the partition (run r16)
+     - hold buffer count after clock tree synthesis in the run records (r07, r10, r16, r18), hold at FF in sign-off; the early SRAM clocks are not met in the partition (r16), whose input hold is met with 1,427 HB4xp67 delay cells instead of 4,381 buffers (r18)
    * - DR-12
      - A subscriber on an untagged access port could send an untagged 0x88B5 frame that the pipe took as a configuration command. One such frame rewrites a template in all four copies and redirects a whole tunnel.
      - serious

@@ -89,3 +89,9 @@ Routing, LVS, DRC, equivalence, gate-level simulation, bench, coverage, mutants 
 - Hold and setup after the full route, above.
 
 The ECO stage was then changed to keep the routed wires of unchanged nets, with the guides that they follow, and to estimate the changed nets from placement. Its route among the kept wires still stopped with DRT-1231 on ``u_shifter.window[336]`` (estimated figures before that route: setup +0.1 ps, hold -5.4 ps, one slew violation). Cells that repair resizes keep their place and get new pins, which kept wires can cover, so the stage now also frees the nets of every cell within 1 um of a cell that repair added, resized or moved, and falls back to a full route if the route among kept wires fails. Run r20 rebuilt the partition with these fixes.
+
+.. image:: r18_lac_pipe_final.png
+   :width: 700
+   :alt: lac_pipe routed in run r18, cells coloured by unit, with the parser in the west column, the session SRAMs and their channels across the middle, the delay line in the band and the byte shifter in the east column
+
+Not run here: flat timing, the partition's views and their read-back check, and the scan shift simulation on this layout.

@@ -2,7 +2,7 @@
 
 Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE session frames from the MAC cluster on four 256-bit ingress buses, looks each one up by its session key, strips the Ethernet and PPPoE headers and sends the PPP frame toward the LNS inside outer Ethernet, IPv4, UDP and L2TP headers with a per-tunnel sequence number (Ns), on four 512-bit egress buses. Misses, discovery frames and every other frame leave unchanged. It is built in ASAP7 at 1.125 GHz as one hardened pipe partition (`lac_pipe`) placed four times around a spine of top-level logic (`orache_lac`), with 36 SRAM macros.
 
-The design is not signed off. The latest full sign-offs are those of the partition `lac_pipe` on the layout of run r07, which ends OPEN with every miss listed, and of the top `orache_lac` routed in run r13, which ends FAIL (routing shorts and spacing faults at the partitions' link edges, an M6 width rule in its power grid, and setup, hold, slew and port skew by the figures below). Both were built before the port budgets were set from flat timing and before the grids of both levels were redrawn. The partition has been rebuilt with the new budgets and grid, and its detailed route did not converge (936 router markers after 17 passes, run r16). The top has been rebuilt only to its floorplan, so none of its figures below comes from this checkout's flow.
+The design is not signed off. The partition `lac_pipe` routes clean on its final port budgets and redrawn grid since its input hold is met with the kit's delay cells (run r18), and its latest full sign-off, on that run's ECO, fails on setup, hold, port skew, slew and IR drop, with routing, DRC, LVS, equivalence, gate-level simulation and the bench passing. Run r20 rebuilt it with the fixes that sign-off pointed to (every M5 strap a supply pin again, clock gates delayed on extracted wires, an ECO route that keeps unchanged wires). The top `orache_lac` was last routed and signed off in run r13, which ends FAIL. Its clock plan has since been redrawn and tried to global route (run r19), but not routed.
 
 <img src="runs/r13_orache_lac_final.png" width="200" alt="orache_lac: four partitions stacked north to south around the spine, whose four template macros stand in one row, with link channels between the partitions">
 
@@ -13,15 +13,15 @@ The design is not signed off. The latest full sign-offs are those of the partiti
 | throughput, cycles per 64-byte frame per pipe | 4 | 4.0 | sign-off bench `test=workload`, r07 |
 | latency, first ingress to first egress beat | 18 cycles, equal for all pipes | 18 on every pipe | sign-off bench, r07; bench monitor per pipe |
 | spine round trip | 8 cycles or less, equal for all pipes | 6 on every pipe | `scripts/check_targets.py bench` (RTL run with the bench's probes) |
-| partition cells | 26,000 estimate (limit 52,000 x 1.5) | 25,778 placed, fill aside (19,973 at synthesis) | r07 |
+| partition cells | 26,000 estimate (limit 52,000 x 1.5) | 25,018 placed, fill aside (19,809 at synthesis) | sign-off, r18 |
 | spine cells | 16,000 estimate (limit 32,000 x 1.5) | 19,342 at `NUM_TUNNELS` 32, at synthesis | r02 |
-| `lac_pipe` setup at SS, func | 0 | -18.7 ps (`req_config_data` ports) | sign-off, r07 |
-| `lac_pipe` hold at FF | 0 | -3.0 ps (`rsp_template` ports) | sign-off, r07 |
-| `lac_pipe` shift mode | 0 | setup +5.59 ns, hold -3.0 ps at FF | sign-off, r07 |
-| `lac_pipe` router violations, DRC, LVS | none | 0, pass, pass | sign-off, r07 |
-| `lac_pipe` static IR drop | 0.5% per rail | 1.07% VDD, 0.93% VSS | sign-off, r07 |
-| `lac_pipe` clock | slew 60 ps at TT | skew 63 ps, latency 263 ps, slew 48 ps | sign-off, r07 |
-| `lac_pipe` power | none | 78.3 mW at TT (workload) | sign-off, r07 |
+| `lac_pipe` setup at SS, func | 0 | -32.3 ps (`rx_data` through hold delay cells, 69 endpoints) | sign-off, r18 |
+| `lac_pipe` hold at FF | 0 | -52.4 ps (byte shifter, flop to flop, 204 endpoints); -31.7 ps at TT, -16.1 ps at SS | sign-off, r18 |
+| `lac_pipe` shift mode | 0 | setup +5.53 ns, hold -52.4 ps at FF | sign-off, r18 |
+| `lac_pipe` router violations, DRC, LVS | none | 0, pass, pass | sign-off, r18 |
+| `lac_pipe` static IR drop | 0.5% per rail | 1.07% VDD, 0.93% VSS (r18 read 922% with one supply pin left, fixed for r20) | sign-off, r07 |
+| `lac_pipe` clock | slew 60 ps at TT, port registers within 44 ps of the mean | skew 217 ps, latency 322 ps, slew 22 ps; port skew 88 ps (response registers) | sign-off, r18 |
+| `lac_pipe` power | none | 76.9 mW at TT (workload) | sign-off, r18 |
 | `orache_lac` placed WNS at SS | -45 ps | +13.2 ps | r13 |
 | `orache_lac` global route | no overflow | none in 30 passes | r13 |
 | `orache_lac` setup at SS, func | 0 | -13.1 ps (Ns loop, 9 endpoints) | sign-off, r13 |
@@ -33,8 +33,8 @@ The design is not signed off. The latest full sign-offs are those of the partiti
 | `orache_lac` hold buffers | room in the utilization | 5,771 after the tree, 1,588 after global route | r13 |
 | partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um (2:1), 43% (open), 46.7% after routing | r03, r07 |
 | die | about 215 x 550 um | 224.64 x 572.40 um | r04 |
-| SLVT share | 28% per level | 0% in the routed partition, 0% in the placed top | `scripts/check_targets.py` |
-| mutants caught | 85% | 29 of 30 at the top (CI), 26 of 30 at the partition | CI on 6fd3465 and 3c3675a; partition sign-off on 8e9b15c |
+| SLVT share | 28% per level | 0.4% in the partition after its ECO (103 cells, r18), 0% in the placed top | ECO stage log, r18 |
+| mutants caught | 85% | 29 of 30 at the top (CI), 90% at the partition (86.7% by its own bench) | CI on 6fd3465 and 3c3675a; partition sign-off, r18 |
 | coverage | 90% of lines and branches | 100% and 100% | CI; sign-off r07 |
 
 Figures rest on the kit's typical-only SRAM Liberty views with a 10% derate, so they are estimates.
@@ -61,13 +61,13 @@ The project needs the `signoff` command, which is its sign-off, together with Op
 
 ## Building
 
-Each stage of a level writes a database under `build/<level>/` and reruns only when the content of its inputs changes. The stages are synthesis, floorplan (with the scan swap and the power grid), placement (with scan stitching), clock tree, global route, detailed route and fill, then the GDS stream.
+Each stage of a level writes a database under `build/<level>/` and reruns only when the content of its inputs changes. The stages are synthesis, floorplan (with the scan swap and the power grid), placement (with scan stitching), clock tree, global route, detailed route, the ECO (repair on extracted wires, an SLVT swap within the 28% share, clock gate delays, and a route of the changed nets), and fill, then the GDS stream.
 
 | target | builds |
 |---|---|
-| `make place`, `make route`, `make gds` | the partition to placement, detailed route, and GDS |
+| `make place`, `make route`, `make eco`, `make gds` | the partition to placement, detailed route, ECO, and GDS |
 | `make top-views` | the partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
-| `make top-place`, `make top-gds` | the top, with the partition views |
+| `make top-place`, `make top-eco`, `make top-gds` | the top, with the partition views |
 | `make signoff-pipe`, `make signoff-top` | the full sign-off of one level |
 | `make scan-sim` | the scan shift simulation through all 48 chains (`PIPE_DB`, `TOP_DB`) |
 | `make check-targets` | the targets that `signoff` does not measure: outline, utilization, channels, routing layers, SLVT share, IR drop of both levels added, latency and round trip |
@@ -88,12 +88,14 @@ The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs i
 
 What is not met yet, and known weaknesses. Each miss of a sign-off check stands in `signoff/pending` with its figure.
 
-- The partition's last full sign-off (layout of run r07, 25 checks passed) ends OPEN on setup (-18.7 ps at the `req_config_data` ports, -10.8 ps from `rsp_template`), hold at FF (-3.0 ps), slew at SS (11 pins over 320 ps) and static IR drop (1.07% against 0.5%). Its rebuild on the new budgets and grid (run r16) routed globally with no overflow after two fixes at the south band's west entrance, but its detailed route was stopped unconverged at 936 markers after 17 passes. Most markers lie at the `rx_*` and `rsp_*` pins, where some 2,900 hold buffers for the final budgets' input minimum of -35 ps stand stacked. Before routing it reached -51.7 ps of setup and -45.2 ps of hold on the global route's estimates, before repair. Repair on those estimates made timing worse once routed again, so the partition's repair after global route is off and is left to the ECO stage on extracted wires. The response register's clock gate enable (`u_response_gate`) is the worst setup endpoint there, at -3.9 ps after sizing.
-- The SRAM and register file clocks come out between 2 ps ahead of and 15 ps behind their registers, not the planned 50 ps ahead (DR-11), so hold repair buffers the SRAM inputs (4,381 hold buffers after the tree in run r16, with the budgets' input minimum of -35 ps). A clock plan of the partition's own that hung early branches on the tree's upper nets was tried in runs r15 and r16 and dropped: from the root net it made global routing clock the registers 200 ps late, and from lower nets its branches arrived late. An early branch needs a buffered wire of its own from a high tree level to the SRAM row.
-- The top (run r13) misses its IR share (5.44% against 2.5%), setup (-13.1 ps in the Ns loop), hold at FF (-13.3 ps on 89 endpoints), slew (84 pins at SS), port skew (77 ps against 44 ps), routing and LVS (7 shorts and 3 spacing faults where top wires reach partition pins beside the partitions' M5 straps, one M6 short) and DRC (902 markers of the M6 width rule in the spine's grid). The flow now holds fixes for most of these classes, none of them measured on a routed top: a partition abstract that carries its M5 straps and south pins kept off the strap tracks, a redrawn top grid (M6 landings within the width rule, M8 and M9 straps at tighter pitch, shared bump rows), a fence that holds every spine register between the inner partitions, and a 20% slew margin. The r13 database was edited by a script run by hand to rename two nets, and a rebuild from this checkout renames them at placement.
-- No SLVT cell is used at either level, although the specification allows 28%. Setup misses of 4 to 19 ps remain for threshold swaps.
+- The partition's latest full sign-off (run r18, on the ECO's result) fails on setup (-32.3 ps on `rx_data` paths through their hold delay cells), hold (-52.4 ps at FF, flop to flop in the byte shifter), port skew (88 ps against 44 ps, the response registers behind `u_response_gate` running early), slew (9 pins at SS) and IR drop. The ECO of that run routed every net again after its repair, which undid part of the repair, and the supply pin had shrunk to one M5 strap, so the drop read 922%. Run r20 rebuilt the partition with every strap a supply pin, clock gates delayed on extracted wires in the ECO, and an ECO route that keeps the wires of nets it did not change; see its record for how far it got.
+- Input hold for the final budgets' -35 ps minimum is met with the kit's HB4xp67 delay cells (1,427 after the tree, against 4,381 BUFx2 in r16), and the partition's detailed route converges in about 15 passes. The inputs need this much delay because their capture registers are clocked 30 to 41 ps after the mean at FF. The tree's skew is large (217 ps in sign-off at SS), and the byte shifter's flop-to-flop hold misses come from it.
+- The SRAM and register file clocks come out 50 to 65 ps after their target, not the planned 50 ps ahead of their registers (DR-11). A clock plan of the partition's own that hung early branches on the tree's upper nets was tried in runs r15 and r16 and dropped.
+- An ECO route among kept wires stopped twice with DRT-1231 (a pin without access point) on cells beside those that repair had resized (run r18), so the stage falls back to a full route, which changes the wires that repair was made for.
+- The top (run r13) misses its IR share (5.44% against 2.5%), setup (-13.1 ps in the Ns loop), hold at FF (-13.3 ps on 89 endpoints), slew (84 pins at SS), port skew (77 ps against 44 ps), routing and LVS (7 shorts and 3 spacing faults where top wires reach partition pins beside the partitions' M5 straps, one M6 short) and DRC (902 markers of the M6 width rule in the spine's grid). The flow now holds fixes for most of these classes, none of them measured on a routed top: a partition abstract that carries its M5 straps and south pins kept off the strap tracks, a redrawn top grid, a 20% slew margin, and (run r19, at the tree stage) outer trunks for the registers outside the spine band, which brought port skew to 18.3 ps at SS, and a scan enable tree that brought its slew to 222 ps. A detailed route of the r19 trial reached only 20% of its first pass in 51 minutes, so a routed top did not fit this session.
+- SLVT is used only by the partition's ECO (103 cells, 0.4%, in run r18), although the specification allows 28%.
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
 - The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Every 53% outline tried (run r14) overflowed its global route. The top's die, 128,580 um2 against 120,000 um2, narrows with the partition.
-- Four of the partition's 30 mutants survive. Three of them (a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the header-flag enable) were argued unobservable at the ports from the specification, which is reasoning, not a proof. The fourth, `req_tunnel`'s reset value, is caught only by the partition's own bench (`tb/lac_pipe_tb.sv`). Two mutants of the top's draw survive: the shifter's header-flag enable (`emit & header_beat`) and its context-lane load (`newest_valid && newest_sop`). In legal traffic both registers hold the same value with or without the mutation when it is used, so no test at the ports separates them.
+- In the partition's r18 sign-off, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high in the lookup's session stage (`rtl/lac_lookup.sv` line 52), which no test was written for this session. Two mutants of the top's draw survive: the shifter's header-flag enable (`emit & header_beat`) and its context-lane load (`newest_valid && newest_sop`). In legal traffic both registers hold the same value with or without the mutation when it is used, so no test at the ports separates them.
 - The scan-enable bench cannot see the SRAM wrappers' own gating, because the spine drops commands while `scan_en` is high before they reach a wrapper.
 - OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the flow's own shift-mode check clocks each gate's output with a generated clock of its own. The sign-off command times the gates itself.
