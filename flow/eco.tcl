@@ -516,9 +516,10 @@ proc route_everything {saved} {
 }
 
 # Route the changed nets among the kept wires, or every net where the level asks for it. A
-# detailed route among kept wires whose guides a fresh global route had replaced stopped on
-# pins without access point (DRT-1231) and stuck at 1,180 markers (run r18), so a failed
-# route among kept wires is followed by a full one.
+# route among kept wires stopped on pins without access point (DRT-1231) in runs r18 and
+# r20, on cells beside those that repair had resized, and a second detailed route in the
+# same session then stalled at thousands of markers (r20). A failed route among kept wires
+# therefore stops the stage, and the level routes every net instead (eco_route full).
 if {![info exists eco_route]} {
   set eco_route changed
 }
@@ -541,30 +542,17 @@ proc marker_count {report} {
   close $file
   return $count
 }
+
 # Give a route among kept wires 24 passes, where the partition's full route converged in 14
 set full_markers [marker_count $build/5_route_drc.rpt]
 set passes [expr {$eco_route eq "full" ? {} : {-droute_end_iter 24}}]
-for {set attempt 1} {1} {incr attempt} {
-  file delete -force $build/5_eco_drc.rpt
-  set transcript $build/5_eco_route_$attempt.txt
-  utl::teeFileBegin $transcript
-  set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log -verbose 1 {*}$passes} message]
-  utl::teeFileEnd
-  if {!$failed && [marker_count $build/5_eco_drc.rpt] <= $full_markers} break
-  if {$eco_route eq "full" || $attempt == 2} {
-    if {$failed} {
-      puts "eco: detailed route failed ($message)"
-      exit 1
-    }
-    break
-  }
-  if {$failed} {
-    puts "eco: detailed route among the kept wires failed ($message), every net routed again"
-  } else {
-    puts "eco: detailed route among the kept wires left [marker_count $build/5_eco_drc.rpt] violations, every net routed again"
-  }
-  route_everything {}
-  set passes {}
+file delete -force $build/5_eco_drc.rpt
+utl::teeFileBegin $build/5_eco_route.txt
+set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log -verbose 1 {*}$passes} message]
+utl::teeFileEnd
+if {$failed} {
+  puts "eco: detailed route failed ($message)"
+  exit 1
 }
 
 set eco_markers [marker_count $build/5_eco_drc.rpt]

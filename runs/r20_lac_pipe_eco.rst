@@ -43,4 +43,14 @@ Run r20 rebuilt the partition from its floorplan with the three fixes that run r
    [ERROR DRT-1231] Pin u_lookup.pending_entry\[59\]$_DFF_P_/SI does not have access point
    eco: detailed route among the kept wires failed (DRT-1231), every net routed again
 
-The route among kept wires started at 18,960 markers and 4,220 after its second pass, then stopped on a scan input without access point, although the nets of every cell within 1 um of a changed cell had been freed. Kept wires that cross a resized cell from farther away still cover its new pins. The next step is to free the nets whose wire shapes overlap a changed cell, found from the wires themselves rather than from neighbouring cells. The stage fell back to routing every net again.
+The route among kept wires started at 18,960 markers and 4,220 after its second pass, then stopped on a scan input without access point, although the nets of every cell within 1 um of a changed cell had been freed. Kept wires that cross a resized cell from farther away still cover its new pins, so the next step is to free the nets whose wire shapes overlap a changed cell, found from the wires themselves.
+
+The stage then routed every net again in the same session, on a fresh global route. That second detailed route stalled:
+
+::
+
+   17227 7002 6393 4263 3986 3930 3870 3828
+
+In r18 the same full route, as the session's first detailed route, went from 13,191 to none in 12 passes. The route was stopped after 8 passes, and no database, stream or sign-off came of this run. A failed route among kept wires now stops the stage instead of routing again in the same session, and the partition's ECO routes every net (``eco_route full``), the path that converged in r18, until the route among kept wires works.
+
+Not run: the ECO's extracted figures after routing, fill, the stream, sign-off, the views and flat timing. The partition's latest sign-off is still run r18's.

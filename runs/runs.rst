@@ -209,10 +209,10 @@ Every run that decided something has a record beside this table. Slacks are at t
    * - r20
      - ``lac_pipe``
      - 282f61d, see record
-     - ECO stage (route among kept wires failed, full route)
+     - ECO stage (route among kept wires failed, full route stopped unconverged)
      - +31.7 after the tree; -12.4 before the ECO's repair, 0.0 estimated after it
      - -21.7 before the ECO's repair
      - -61.0 ps before the ECO's repair, -15.6 ps estimated after it; 1,428 HB4xp67 after the tree
      - none (30 passes)
-     - 0 router markers in 15 passes (37 min)
+     - 0 router markers in 15 passes (37 min); the ECO's second route stopped at 3,828 after 8 passes
      - 10,385 um2 after the tree, 46%
