@@ -379,7 +379,11 @@ Clock tree
 
 Each level builds its register tree with the tree builder from BUFx4, BUFx8 and BUFx12 (LVT) and a BUFx12 root, with clock wires estimated on M5 (``flow/clock.tcl``). The SRAM and partition clock pins are taken off the clock net first, because the tree builder would put them on a macro tree of their own.
 
-Every fakeram input needs 50 ps of hold at every corner. To avoid hold buffers at them, each macro clock pin gets a branch of its own after the tree is built, which arrives 50 ps ahead of the mean arrival of the registers that drive the macro, measured at FF. In the partition (``flow/lac_pipe/clock.tcl``) the branch's first buffer stands beside the pin and is first hung on the lowest tree net that leaves room for it. Its measured delay with its wire, about 50 ps at FF, is more than a tree level, so its input then moves up the tree by that delay, and delay stages are added at its source end until the pin lands within 6 ps of its target. The same branch runs 60 to 130 ps ahead at SS, which the short paths from the channel registers into the macros can spare. The first plan, one buffer on the leaf or the two levels above it, left the partition's SRAM clocks 0 to 45 ps after their registers (run r07), and hold repair buffered every SRAM input. The template copies in the spine hang on the tree leaf nearest to them, up to three levels higher, because their configuration registers sit behind clock gates across the spine.
+Every fakeram input needs 50 ps of hold at every corner. To avoid hold buffers at them, each macro clock pin gets a buffer of its own after the tree is built (``flow/clock.tcl``), whose clock is meant to arrive 50 ps ahead of the mean arrival of the registers that drive the macro, at SS on the tree stage's estimate. The buffer hangs on the tree net, of the leaf above those registers and the levels above it, whose arrival best fits that target. At the top the template copies take the tree leaf nearest to them instead, up to three levels higher, because their configuration registers sit behind clock gates across the spine.
+
+In the partition the macro clock pins all lie on the north edge of the SRAM row, 85 to 100 um from the tree's level-4 nets, and buffers hung there loaded those nets with that wire: every register below them came 55 to 100 ps after the rest once routed, and the byte shifter's flop-to-flop hold paths missed by 52 ps at FF (runs r18 and r21). The partition's own clock stage (``flow/lac_pipe/clock.tcl``) therefore gives the macros a clock feed of their own. The macro buffers that stand in one channel between two macros share a feed: a tap buffer beside the driver of the register tree's root net, small delay stages beside the tap, BUFx12 repeaters at most 60 um apart along the channel, and a channel driver that the macro buffers (BUFx12, because each macro clock pin loads 25 fF) hang on. The tap puts one input pin and a short stub on the root net, so the register tree keeps the balance it was built with, and the number of delay stages sets each feed's arrival; a stage that overshoots further than the feed was short is taken back. The stage then moves each register leaf that arrives more than 15 ps after the mean onto a tree net of the same tree whose driver is within 30 um, judged on the platform's clock wire estimate, which read the far leaves later than the M5 estimate did and nearer to extraction, and takes back every move that the next estimate shows to be worse.
+
+The first plan, one buffer on the leaf or the two levels above it, left the partition's SRAM clocks 0 to 45 ps after their registers (run r07), and hold repair buffered every SRAM input. A plan that hung the eight branches on the tree's root net with their first stage at the macro pin put the whole SRAM row's wire on that net (run r16) and was dropped.
 
 At the top, the register tree is moved behind one root buffer beside the clock port. The four partition clock pins are fed from a second buffer beside the port, through one buffer beside each pin, with a buffer at least every 60 um so that the feed's delay is mostly cells and scales between the corners as the spine's tree does. The nearer pins get delay stages until all four see the latest arrival. The register tree then gets delay stages at its root, one at a time, while they bring the spine's mean register arrival closer to the partitions' register arrival (the pins' arrival plus the partition's own insertion delay) at the worse of SS and FF. The partition's timing model stage writes that insertion delay for each corner (``lac_pipe_insertion_SS.txt`` and ``lac_pipe_insertion_FF.txt``), from the routed partition. A link register in the spine and the port register in a partition then share one arrival at both corners, and the link budgets above hold without a skew term.
 

@@ -236,3 +236,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none
      - 0 markers in 7 passes (1 h 17 min, 6 threads)
      - not recorded
+   * - r23
+     - ``orache_lac``
+     - d99324d, see record (r22's routed top, partition views from r20 before its ECO)
+     - ECO stage, fill, partial sign-off (layout and timing checks)
+     - -47.9 before the ECO's repair; +13.1 after its route (extracted), sign-off +13.1
+     - 0.00
+     - -22.6 ps before the ECO's repair; -5.0 ps after its route, 4 endpoints (sign-off alike)
+     - none
+     - 0 markers after the ECO's route among kept wires (5 passes); sign-off routing 0 opens, 0 shorts, 0 violations
+     - 128,580 um2 die; IR drop 1.60% VSS, 1.88% VDD; port skew 55.9 ps at SS
