@@ -471,6 +471,22 @@ dict for {name place} [instance_places] {
     }
   }
 }
+# A clock net that drives only clock buffers is a trunk of the tree. Its wire stays unless
+# its own pins changed, because a trunk routed again moves the whole branch below it: the
+# root net beside a repaired cell was freed and grew from 160 to 255 um (run r21), and the
+# fixed clock wires of run r24 kept every clock net but the freed ones.
+proc clock_trunk {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match "clkbuf_*" [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set near_nets 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -491,6 +507,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    if {[clock_trunk $net]} continue
     dict set rerouted [$net getName] 1
     incr near_nets
   }
@@ -518,8 +535,7 @@ proc route_everything {saved fresh} {
   }
 }
 
-# Put back the saved wires of the clock nets that the repairs left alone, as the router's
-# start. The router may still move them (run r21).
+# Put back the saved wires of the clock nets that the repairs left alone
 proc clock_wires {saved rerouted} {
   set block [ord::get_db_block]
   set clocks [dict create]
@@ -531,6 +547,8 @@ proc clock_wires {saved rerouted} {
   }
   return $clocks
 }
+
+source flow/fixed_wires.tcl
 
 # Route the changed nets among the kept wires, or every net where the level asks for it. A
 # route among kept wires stopped on pins without access point (DRT-1231) in runs r18 and
@@ -557,14 +575,21 @@ if {$eco_route eq "full"} {
     dict set copies $name $duplicate
   }
   route_everything $saved_wires 1
+  # Mark the kept clock wires FIXED, so that the router routes the signal nets around them.
+  # As ROUTED wires the router moved them: the root trunk grew from 160 to 255 um, the
+  # tree that the repairs were made for changed, and setup ended at -47 ps (run r21).
+  set fixed_clocks {}
   dict for {name copy} $copies {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     $copy attach $net
+    if {[set_wire_type $net FIXED]} {
+      lappend fixed_clocks [list $net [wire_summary $net]]
+    }
   }
-  puts "eco: [dict size $rerouted] nets changed, every signal net routed again on a fresh global route, [dict size $copies] clock wires kept"
+  puts "eco: [dict size $rerouted] nets changed, every signal net routed again on a fresh global route, [llength $fixed_clocks] clock wires kept as fixed"
 } elseif {$eco_route eq "guides"} {
   route_everything $saved_wires 0
   puts "eco: [dict size $rerouted] nets changed, every net routed again on its kept guides"
@@ -595,6 +620,19 @@ utl::teeFileEnd
 if {$failed} {
   puts "eco: detailed route failed ($message)"
   exit 1
+}
+
+# Give the fixed clock wires back their usual type, and count those that the router changed
+if {[info exists fixed_clocks]} {
+  set moved 0
+  foreach entry $fixed_clocks {
+    lassign $entry net summary
+    if {[wire_summary $net] ne $summary} {
+      incr moved
+    }
+    set_wire_type $net ROUTED
+  }
+  puts "eco: $moved of [llength $fixed_clocks] fixed clock wires changed by the router"
 }
 
 set eco_markers [marker_count $build/5_eco_drc.rpt]

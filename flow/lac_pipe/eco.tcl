@@ -11,9 +11,9 @@ set slvt_paths 200
 set hold_patch_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 
-# Route every signal net again after the repairs on a fresh global route, starting from the
-# routed clock wires. Routes among the kept wires stopped on pins without access point in
-# runs r18 and r20, and a route on the old guides stalled at 426 markers (run r21). This
-# route converged in r21 with hold at -28 ps against -52 ps for a full route (r18), though
-# the router still moved the clock trunks and setup came to -47 ps.
+# Route every signal net again after the repairs on a fresh global route, around the routed
+# clock wires, which are kept as fixed wires. Routes among the kept wires stopped on pins
+# without access point in runs r18 and r20, and a route on the old guides stalled at 426
+# markers (run r21). With the clock wires kept as ordinary wires this route converged in
+# r21, but the router moved the clock trunks and setup came to -47 ps.
 set eco_route signals
