@@ -246,3 +246,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none
      - 0 markers after the ECO's route among kept wires (5 passes); sign-off routing 0 opens, 0 shorts, 0 violations
      - 128,580 um2 die; IR drop 1.60% VSS, 1.88% VDD; port skew 55.9 ps at SS
+   * - r24
+     - ``lac_pipe``
+     - bede41c (tree) and 072640c (ECO), see record (ECO in scratch folders, partial sign-off)
+     - ECO stage, fill, partial sign-off (layout and timing checks)
+     - +29.2 after the tree; -37.4 before the ECO's repair; -29.2 after its route, sign-off -33.6 (144 endpoints)
+     - -924 after the ECO route
+     - -66.1 ps before the ECO's repair; -11.4 ps after its route, sign-off -9.0 ps (2 input ports); 1,360 HB4xp67 after the tree
+     - none (30 passes)
+     - 0 markers in 14 passes (37 min); 1 after the ECO's route (64 passes), sign-off 2
+     - 10,382 um2 after the tree, 46%; IR drop 0.43% VSS, 0.43% VDD; port skew 32.3 ps at SS
