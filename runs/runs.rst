@@ -256,3 +256,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none (30 passes)
      - 0 markers in 14 passes (37 min); 1 after the ECO's route (64 passes), sign-off 2
      - 10,382 um2 after the tree, 46%; IR drop 0.43% VSS, 0.43% VDD; port skew 32.3 ps at SS
+   * - r25
+     - ``orache_lac``
+     - 072640c, see record (partition views from r24 before its ECO)
+     - tree, routes, ECO, fill, partial sign-off (layout and timing checks)
+     - +3.4 after global route repair; -39.6 before the ECO's repair, +1.9 after its route; sign-off +13.8 (func, SS)
+     - 0.00
+     - +8.0 ps after global route repair; -11.3 ps before the ECO's repair, +7.9 ps after; 2,446 hold cells after the tree
+     - none
+     - 0 markers in 8 passes (1 h 10 min, 6 threads); 0 after the ECO's route (7 passes)
+     - 128,580 um2 die; IR drop 1.60% VSS, 1.88% VDD; port skew 30.2 ps at SS

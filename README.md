@@ -2,9 +2,9 @@
 
 Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE session frames from the MAC cluster on four 256-bit ingress buses, looks each one up by its session key, strips the Ethernet and PPPoE headers and sends the PPP frame toward the LNS inside outer Ethernet, IPv4, UDP and L2TP headers with a per-tunnel sequence number (Ns), on four 512-bit egress buses. Misses, discovery frames and every other frame leave unchanged. It is built in ASAP7 at 1.125 GHz as one hardened pipe partition (`lac_pipe`) placed four times around a spine of top-level logic (`orache_lac`), with 36 SRAM macros.
 
-The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 with a clock feed of its macros' own and an ECO whose signal route keeps the clock wires fixed. Its partial sign-off (layout and timing checks, on the ECO's database before any stream) passes IR drop (0.43% against 0.5%), port skew (32 ps against 44 ps), grid and power, and misses setup by 33.6 ps on the `rsp_template` inputs (each through two hold cells where one would do), hold by 9.0 ps on two input ports, slew on 4 pins and routing by 2 markers. Its last full sign-off is still run r18's, which fails. The top `orache_lac` was taken through its ECO on run r22's routed top in run r23 (partition views from r20): its partial sign-off passes setup, slew, routing and IR drop (1.88% against 2.5%) and misses hold by 5.0 ps on 4 endpoints and port skew (56 ps against 44 ps); DRC and LVS have not run on it. Its last full sign-off is run r13's, which fails.
+The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 with a clock feed of its macros' own and an ECO whose signal route keeps the clock wires fixed. Its partial sign-off (layout and timing checks, on the ECO's database before any stream) passes IR drop (0.43% against 0.5%), port skew (32 ps against 44 ps), grid and power, and misses setup by 33.6 ps on the `rsp_template` inputs (each through two hold cells where one would do), hold by 9.0 ps on two input ports, slew on 4 pins and routing by 2 markers. Its last full sign-off is still run r18's, which fails. The top `orache_lac` was rebuilt on views of r24's routed partition before its ECO (run r25): its partial sign-off passes every check that ran, setup (+13.8 ps), hold (+7.9 ps), slew, port skew (30 ps), routing and IR drop (1.88% against 2.5%); DRC, LVS and the function and logic checks were not run, and it must be built again on the final partition's views. Its last full sign-off is run r13's, which fails.
 
-<img src="runs/r23_orache_lac_final.png" width="200" alt="orache_lac: four partitions stacked north to south around the spine, whose four template macros stand in one row, with link channels between the partitions">
+<img src="runs/r25_orache_lac_final.png" width="200" alt="orache_lac: four partitions stacked north to south around the spine, whose four template macros stand in one row, with link channels between the partitions">
 
 ## Targets and results
 
@@ -24,16 +24,16 @@ The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 wi
 | `lac_pipe` power | none | 76.9 mW at TT (workload) | sign-off, r18 |
 | `orache_lac` placed WNS at SS | -45 ps | +13.2 ps | r13 |
 | `orache_lac` global route | no overflow | none in 30 passes | r13 |
-| `orache_lac` setup at SS, func | 0 | +13.1 ps | partial sign-off, r23 |
-| `orache_lac` hold at FF | 0 | -5.0 ps (4 endpoints) | partial sign-off, r23 |
-| `orache_lac` router markers, DRC, LVS | none | no open, short or violation (r23, DRC and LVS not run); 908 DRC markers and LVS shorts in r13 | partial sign-off, r23; sign-off, r13 |
-| `orache_lac` clock port skew | 44 ps | 56 ps at SS | partial sign-off, r23 |
+| `orache_lac` setup at SS, func | 0 | +13.8 ps | partial sign-off, r25 |
+| `orache_lac` hold at FF | 0 | +7.9 ps | partial sign-off, r25 |
+| `orache_lac` router markers, DRC, LVS | none | no open, short or violation (r25, DRC and LVS not run); 908 DRC markers and LVS shorts in r13 | partial sign-off, r25; sign-off, r13 |
+| `orache_lac` clock port skew | 44 ps | 30 ps at SS | partial sign-off, r25 |
 | flat timing, both levels, all four instances | every port within budget | setup: all ports met, design -13 ps; hold at FF: inner pipes' `rsp_*` inputs -50 ps | `make flat-timing`, r13 |
-| `orache_lac` static IR drop | 2.5% per rail | 1.60% VSS, 1.88% VDD | partial sign-off, r23 |
+| `orache_lac` static IR drop | 2.5% per rail | 1.60% VSS, 1.88% VDD | partial sign-off, r25 |
 | `orache_lac` hold buffers | room in the utilization | 5,771 after the tree, 1,588 after global route | r13 |
 | partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um (2:1), 43% (open), 46.7% after routing | r03, r07 |
 | die | about 215 x 550 um | 224.64 x 572.40 um | r04 |
-| SLVT share | 28% per level | 0.05% in the partition after its ECO (12 cells, r24), 1.4% in the top after its ECO (426 cells, r23) | ECO stage logs, r23 and r24 |
+| SLVT share | 28% per level | 0.05% in the partition after its ECO (12 cells, r24), 1.2% in the top after its ECO (368 cells, r25) | ECO stage logs, r24 and r25 |
 | mutants caught | 85% | 29 of 30 at the top (CI), 90% at the partition (86.7% by its own bench) | CI on 6fd3465 and 3c3675a; partition sign-off, r18 |
 | coverage | 90% of lines and branches | 100% and 100% | CI; sign-off r07 |
 
@@ -92,7 +92,7 @@ What is not met yet, and known weaknesses. Each miss of a sign-off check stands 
 - The ECO's route of every signal net ends with one router marker beside session way 1 after 64 passes (run r24), and the partial sign-off counts two. The stage then keeps its database as a failed one, so `make gds` stops at the partition's ECO and no partition stream or view of r24 exists. A second ECO round that routes among the kept wires stalled again (1,236 markers after 7 passes), as in runs r18 and r20.
 - The ECO's route keeps the clock wires fixed: in r24 the router left all 421 kept clock wires as they were, where it had moved the root trunk in r21. The estimate after repair (+0.1 ps) still fell to -29.2 ps once every signal net was routed again, mostly through the hold cells above.
 - The partition's macros have their own clock feed (r24): the macro clocks come within -4 to +13 ps of their target 50 ps ahead of their registers at the tree stage, the tree's skew at sign-off fell from 217 ps to 108 ps, port skew passes (32 ps), and hold repair keeps 1,360 delay cells after the tree against 1,428. DR-11 is met at the tree stage; the routed macro clocks were not yet compared with their registers.
-- The top's last full sign-off (run r13) fails. On its redrawn grid and clock plan, routed in run r22 and taken through its ECO in run r23 (partition views from r20), a partial sign-off passes setup (+13.1 ps), slew, routing and IR drop (1.60% VSS, 1.88% VDD) and misses hold at FF by 5.0 ps on 4 spine endpoints and port skew by 12 ps at SS: `u_spine.config_data[0]`, the first flop of a spine scan chain, is clocked 56 ps before the mean. DRC (r13's 902 M6 width markers) and LVS have not run on the new grid. SLVT is 1.4% of its cells after the ECO.
+- The top's last full sign-off (run r13) fails. Rebuilt on its redrawn grid and clock plan with views of r24's routed partition before its ECO (run r25), its partial sign-off passes setup, hold, slew, port skew, routing and IR drop; run r23, on views from r20, had missed hold by 5.0 ps and port skew by 12 ps. DRC (r13's 902 M6 width markers) and LVS have not run on the new grid, because no partition GDS of these builds exists.
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
 - The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Every 53% outline tried (run r14) overflowed its global route. The top's die, 128,580 um2 against 120,000 um2, narrows with the partition.
 - In the partition's r18 sign-off, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. Two mutants of the top's draw survive: the shifter's header-flag enable (`emit & header_beat`) and its context-lane load (`newest_valid && newest_sop`). In legal traffic both registers hold the same value with or without the mutation when it is used, so no test at the ports separates them.
