@@ -76,7 +76,7 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 
 ## Testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. On a clean clone of 072640c with an empty HOME it took about 11 minutes (8 passed, 0 failed).
+The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. On a clean clone of 2e4c51b with an empty HOME it took about 11 minutes (8 passed, 0 failed).
 
 Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). On the routed partition and the routed top (r13), `make scan-sim` passed all 48 chains in 7.1 minutes, and `make check-targets` gave 8 passed and 3 open (the partition's starting utilization and the IR drops of both levels added, 5.67% on VDD and 6.37% on VSS against 3%).
 
