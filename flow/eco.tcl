@@ -167,78 +167,125 @@ if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0 && [di
   exit
 }
 
-# Swap cells of failing setup paths to the SLVT cell of the same footprint, worst path first.
-# The SLVT cell has the same pins, so its wires stay as they are.
-set swapped 0
-if {$slvt_swap} {
-  lassign [cell_counts] cells slvt_cells
-  set slvt_budget [expr {int(floor($slvt_limit * $cells)) - $slvt_cells}]
-  set slvt_masters [dict create]
+# The SLVT cell of a cell, with equal size and equal pin shapes, or NULL
+proc slvt_master {master} {
+  global slvt_masters
+  set name [$master getName]
+  if {[info exists slvt_masters($name)]} {
+    return $slvt_masters($name)
+  }
+  set target "NULL"
+  if {[regexp {^(.*_ASAP7_75t)_(L|R)$} $name -> stem]} {
+    set target [[ord::get_db] findMaster ${stem}_SL]
+  }
+  if {$target ne "NULL" && ([$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight])} {
+    set target "NULL"
+  }
+  if {$target ne "NULL" && [llength [get_lib_cells -quiet */${stem}_SL]] == 0} {
+    set target "NULL"
+  }
+  foreach mterm [$master getMTerms] {
+    if {$target eq "NULL"} break
+    set other [$target findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      set target "NULL"
+      break
+    }
+    foreach side {mterm other} {
+      set pin_shapes($side) {}
+      foreach mpin [[set $side] getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend pin_shapes($side) [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {[lsort $pin_shapes(mterm)] ne [lsort $pin_shapes(other)]} {
+      set target "NULL"
+    }
+  }
+  set slvt_masters($name) $target
+  return $target
+}
+
+# Worst hold slack of the paths through an instance, its own checks among them
+proc instance_hold_slack {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set value [get_property [sta::find_pin [$iterm getName]] slack_min]
+    if {[string is double -strict $value]} {
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  return $slack
+}
+
+# Swap an instance to its SLVT cell. With guard set, a swap that takes the hold slack of the
+# paths through the cell below zero, and below where it was, is taken back.
+proc swap_to_slvt {inst guard} {
+  global slvt_budget
+  set master [$inst getMaster]
+  if {$slvt_budget <= 0 || [$inst isDoNotTouch] || [$master isBlock]} {
+    return 0
+  }
+  set target [slvt_master $master]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  if {$guard} {
+    set before [instance_hold_slack $inst]
+  }
+  $inst swapMaster $target
+  if {$guard} {
+    set after [instance_hold_slack $inst]
+    if {$after < 0 && $after < $before} {
+      $inst swapMaster $master
+      return 0
+    }
+  }
+  incr slvt_budget -1
+  return 1
+}
+
+# Swap the cells of the paths within the setup margin, worst path first, round by round
+proc swap_setup_paths {label guard} {
+  global slvt_rounds slvt_paths setup_margin slvt_budget
+  set swaps 0
   for {set round 1} {$round <= $slvt_rounds && $slvt_budget > 0} {incr round} {
     if {[worst_slack -max -corner SS] >= $setup_margin} break
     set round_swaps 0
     set path_ends [find_timing_paths -path_delay max -scenes SS -sort_by_slack -slack_max $setup_margin \
       -group_path_count $slvt_paths -endpoint_path_count 1]
+    # Walk from each endpoint back to its startpoint, which keeps the clock tree out. The
+    # cells are collected before any swap, because the guard's timing frees the paths.
+    set instances {}
     foreach path_end $path_ends {
-      # Walk from the endpoint back to the startpoint, which keeps the clock tree out
       set startpoint [get_full_name [get_property $path_end startpoint]]
-      set data_pins {}
       foreach pin [[$path_end path] pins] {
-        lappend data_pins $pin
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [lsearch -exact $instances [$iterm getInst]] < 0} {
+          lappend instances [$iterm getInst]
+        }
         if {[get_full_name $pin] eq $startpoint} break
       }
-      foreach pin $data_pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $slvt_budget <= 0} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$inst isDoNotTouch] || [$master isBlock]} continue
-
-        # Find the SLVT master once per master, with equal size and equal pin shapes
-        set name [$master getName]
-        if {![dict exists $slvt_masters $name]} {
-          set target "NULL"
-          if {[regexp {^(.*_ASAP7_75t)_(L|R)$} $name -> stem]} {
-            set target [$db findMaster ${stem}_SL]
-          }
-          if {$target ne "NULL" && ([$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight])} {
-            set target "NULL"
-          }
-          if {$target ne "NULL" && [llength [get_lib_cells -quiet */${stem}_SL]] == 0} {
-            set target "NULL"
-          }
-          foreach mterm [$master getMTerms] {
-            if {$target eq "NULL"} break
-            set other [$target findMTerm [$mterm getName]]
-            if {$other eq "NULL"} {
-              set target "NULL"
-              break
-            }
-            foreach side {mterm other} {
-              set pin_shapes($side) {}
-              foreach mpin [[set $side] getMPins] {
-                foreach box [$mpin getGeometry] {
-                  lappend pin_shapes($side) [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-              }
-            }
-            if {[lsort $pin_shapes(mterm)] ne [lsort $pin_shapes(other)]} {
-              set target "NULL"
-            }
-          }
-          dict set slvt_masters $name $target
-        }
-        set target [dict get $slvt_masters $name]
-        if {$target eq "NULL"} continue
-        $inst swapMaster $target
-        incr round_swaps
-        incr swapped
-        incr slvt_budget -1
-      }
     }
-    puts [format "eco: SLVT round %d swapped %d cells, setup WNS %.1f ps at SS" $round $round_swaps [worst_slack -max -corner SS]]
+    foreach inst $instances {
+      incr round_swaps [swap_to_slvt $inst $guard]
+    }
+    puts [format "eco: %s SLVT round %d swapped %d cells, setup WNS %.1f ps at SS" $label $round $round_swaps [worst_slack -max -corner SS]]
+    incr swaps $round_swaps
     if {$round_swaps == 0} break
   }
+  return $swaps
+}
+
+# Swap cells of failing setup paths to the SLVT cell of the same footprint. The SLVT cell
+# has the same pins, so its wires stay as they are.
+set swapped 0
+if {$slvt_swap} {
+  lassign [cell_counts] cells slvt_cells
+  set slvt_budget [expr {int(floor($slvt_limit * $cells)) - $slvt_cells}]
+  set swapped [swap_setup_paths "before repair" 0]
   report_slvt "after the threshold swap"
 
   # Keep the repairs off SLVT, so that the share stays where the swap left it
@@ -355,15 +402,27 @@ dict for {name place} [instance_places] {
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
-# Hold repair can give up on a few endpoints (RSZ-0064). Buffer each one alone where its
-# setup slack allows it, and take the buffer out again where it doesn't. The endpoints are
-# collected first, because every buffer invalidates the paths found before it.
-set hold_ends {}
+# Hold repair can give up on a few endpoints (RSZ-0064). Buffer each one alone where setup
+# allows it, and take the buffer out again where it doesn't. A buffer goes in front of the
+# endpoint first and then in front of each cell input along the hold path back to its
+# startpoint, because the endpoint can be held by other paths' setup: rx_valid stayed 7 ps
+# short of hold at beat_sop, whose other inputs had no setup slack to give (run r24). Each
+# place takes up to three cells. The paths are collected first, because every buffer
+# invalidates the paths found before it.
+set hold_paths {}
 foreach path_end [find_timing_paths -path_delay min -scenes FF -sort_by_slack -slack_max 0 \
   -group_path_count 200 -endpoint_path_count 1] {
-  set iterm [sta::sta_to_db_pin [$path_end pin]]
-  if {$iterm ne "NULL"} {
-    lappend hold_ends $iterm
+  set startpoint [get_full_name [get_property $path_end startpoint]]
+  set places {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_full_name $pin] eq $startpoint} break
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      lappend places [$iterm getName]
+    }
+  }
+  if {[llength $places] > 0} {
+    lappend hold_paths $places
   }
 }
 foreach cell $hold_patch_cells {
@@ -374,23 +433,98 @@ foreach cell $hold_patch_cells {
 }
 set patched 0
 set dbu [$block getDbUnitsPerMicron]
-foreach iterm $hold_ends {
-  set pin [sta::find_pin [$iterm getName]]
-  set hold_slack [get_property $pin slack_min]
-  if {$hold_slack >= 0} continue
-  set box [$iterm getBBox]
-  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  foreach cell $hold_patch_cells {
-    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [list $pin] \
-      -location $location -buffer_name eco_hold]
-    if {[get_property $pin slack_max] >= 0 && [get_property $pin slack_min] > $hold_slack} {
-      incr patched
-      break
+foreach places $hold_paths {
+  set endpoint [sta::find_pin [lindex $places 0]]
+  foreach place $places {
+    if {[get_property $endpoint slack_min] >= $hold_margin} break
+    set pin [sta::find_pin $place]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    for {set count 0} {$count < 3} {incr count} {
+      set hold_slack [get_property $endpoint slack_min]
+      if {$hold_slack >= $hold_margin} break
+      set kept 0
+      foreach cell $hold_patch_cells {
+        set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [list $pin] \
+          -location $location -buffer_name eco_hold]
+        if {[get_property $pin slack_max] >= 0 && [get_property $endpoint slack_min] > $hold_slack} {
+          set kept 1
+          incr patched
+          break
+        }
+        remove_buffers [list $buffer]
+      }
+      if {!$kept} break
     }
-    remove_buffers [list $buffer]
   }
 }
-puts "eco: [llength $hold_ends] hold endpoints left at FF, $patched buffered alone"
+puts "eco: [llength $hold_paths] hold endpoints left at FF, $patched buffers added along their paths one by one"
+
+# Take hold cells off the paths within the setup margin where every endpoint that a cell
+# feeds keeps the hold margin at FF without it. A second HB4xp67 added here to the
+# rsp_template inputs, which gained clock delay, cost 141 ps at SS, and those paths missed
+# setup by 34 ps after routing while holding with 65 ps to spare at FF (run r24). The cells
+# are chosen first and taken off together, because a joined net's global route ends short
+# of its new pins until the incremental route is ended, and timing it stops (GRT-0703).
+set hold_cells {}
+foreach path_end [find_timing_paths -path_delay max -scenes SS -sort_by_slack -slack_max $setup_margin \
+  -group_path_count 1000 -endpoint_path_count 1] {
+  set startpoint [get_full_name [get_property $path_end startpoint]]
+  foreach pin [[$path_end path] pins] {
+    if {[get_full_name $pin] eq $startpoint} break
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend hold_cells [$inst getName]
+    }
+  }
+}
+set hold_cells [lsort -unique $hold_cells]
+
+# Charge each cell's FF delay, the larger of its two edges and 5 ps more for the wire that
+# it drives, against the hold slack of every endpoint that it feeds
+set end_slack [dict create]
+set removals {}
+foreach name $hold_cells {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]] > 0} continue
+  set input_pin [sta::find_pin $name/A]
+  set output_pin [sta::find_pin $name/Y]
+  get_property $output_pin slack_min
+  set delay -1e9
+  foreach edge {rise fall} {
+    set delay [expr {max($delay, [get_property $output_pin arrival_min_$edge] - [get_property $input_pin arrival_min_$edge])}]
+  }
+  if {![string is double -strict $delay] || $delay < 0 || $delay > 1e6} {
+    puts "eco: hold cell $name has no delay at FF ($delay)"
+    continue
+  }
+  set delay [expr {$delay + 5.0}]
+  set endpoints [get_fanout -from [list $output_pin] -endpoints_only -flat]
+  set slack 1e9
+  foreach endpoint $endpoints {
+    set key [get_full_name $endpoint]
+    if {![dict exists $end_slack $key]} {
+      dict set end_slack $key [get_property $endpoint slack_min]
+    }
+    set slack [expr {min($slack, [dict get $end_slack $key])}]
+  }
+  puts [format "eco: hold cell %s costs %.1f ps at FF against %.1f ps of hold slack on %d endpoints" \
+    $name $delay $slack [llength $endpoints]]
+  if {[llength $endpoints] == 0 || $slack - $delay < $hold_margin} continue
+  foreach endpoint $endpoints {
+    dict set end_slack [get_full_name $endpoint] [expr {[dict get $end_slack [get_full_name $endpoint]] - $delay}]
+  }
+  set locked [lsearch -all -inline -not -exact $locked $inst]
+  $inst setPlacementStatus PLACED
+  lappend removals [sta::find_instance $name]
+}
+if {[llength $removals] > 0} {
+  remove_buffers $removals
+}
+puts "eco: [llength $hold_cells] hold cells on paths within the setup margin, [llength $removals] taken off"
 
 # Find the cells that the repairs added, resized or moved, by 5 um bins of the core
 set bin [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -560,6 +694,24 @@ source flow/fixed_wires.tcl
 if {![info exists eco_route]} {
   set eco_route changed
 }
+
+# Keep vias off the west and east edges of the macros on the level's chosen layer while the
+# ECO routes. Its routes of runs r24 and r26 each ended on one marker, where a net ran on M4
+# up to a session SRAM's M4 obstruction and stepped up to M5 37 nm from it.
+set edge_blockages {}
+if {[info exists macro_edge_keepout]} {
+  lassign $macro_edge_keepout layer_name half_width
+  set layer [[$db getTech] findLayer $layer_name]
+  set half [expr {round($half_width * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] {
+      lappend edge_blockages [odb::dbObstruction_create $block $layer [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
+    }
+  }
+  puts "eco: [llength $edge_blockages] routing blockages on $layer_name at the macro edges"
+}
 if {[info exists ::env(ECO_ROUTE)]} {
   set eco_route $::env(ECO_ROUTE)
 }
@@ -622,6 +774,10 @@ if {$failed} {
   exit 1
 }
 
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
 # Give the fixed clock wires back their usual type, and count those that the router changed
 if {[info exists fixed_clocks]} {
   set moved 0
@@ -641,9 +797,41 @@ puts "eco: detailed route ended with $eco_markers violations, the full route wit
 # Time the new wires, and put the router's own wires back after extraction
 set routed_wires [save_wires]
 read_routed_parasitics $build/5_eco_final.spef
-report_figures "after routing"
+set after_routing [report_figures "after routing"]
 restore_wires $routed_wires {}
 report_slvt "after routing"
+
+# Swap to SLVT the drivers of pins over the slew limit and the cells of paths that still miss
+# setup, which changes no wire. A swap that breaks hold is taken back. The new wires of
+# run r24 took four pins from 209-240 ps to 326-350 ps, and their SLVT drivers give 282-311 ps.
+if {$slvt_swap && ([dict get $after_routing setup_wns] < 0 || [dict get $after_routing slew] > 0)} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slew_pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      dict set slew_pins $name 1
+    }
+  }
+  if {[dict size $slew_pins] < [dict get $after_routing slew]} {
+    puts "eco: [dict size $slew_pins] slew violations read from the report against [dict get $after_routing slew] counted"
+    exit 1
+  }
+  set slew_swaps 0
+  foreach name [dict keys $slew_pins] {
+    set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr slew_swaps [swap_to_slvt [$iterm getInst] 1]
+      }
+    }
+  }
+  puts "eco: [dict size $slew_pins] pins over the slew limit, $slew_swaps drivers swapped to SLVT"
+  incr swapped [swap_setup_paths "after routing" 1]
+  report_figures "after the routed threshold swap"
+  report_slvt "after the routed threshold swap"
+}
 
 if {$eco_markers > $full_markers} {
   write_db $build/5_eco_failed.odb

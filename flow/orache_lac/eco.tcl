@@ -13,4 +13,4 @@ set slvt_paths 200
 set slew_margin 20
 
 # Cells tried, in this order, on a hold endpoint that repair_timing leaves
-set hold_patch_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set hold_patch_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
