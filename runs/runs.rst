@@ -266,3 +266,23 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none
      - 0 markers in 8 passes (1 h 10 min, 6 threads); 0 after the ECO's route (7 passes)
      - 128,580 um2 die; IR drop 1.60% VSS, 1.88% VDD; port skew 30.2 ps at SS
+   * - r26
+     - ``lac_pipe``
+     - development state of ee898b1's ECO, see record r27
+     - ECO stage (failed on one router marker)
+     - -22.0 after the ECO's route, +10.4 after its routed threshold swap
+     - 0.00 after the swap
+     - -10.3 ps after the ECO's route (26 endpoints), -9.1 ps after the swap
+     - none
+     - 1 marker after 64 passes of the ECO's route, ``_03667_`` against session way 1 on M4
+     - 436 SLVT cells, 1.8%
+   * - r27
+     - ``lac_pipe``
+     - ee898b1, see record
+     - ECO stage, fill, stream, full sign-off (FAIL)
+     - -24.0 after the ECO's route, +10.3 after its routed threshold swap; sign-off +6.6 (func, SS)
+     - 0.00
+     - -9.3 ps after the ECO's route; sign-off -6.2 ps, ``rst_n`` only
+     - none
+     - 0 markers after 21 passes of the ECO's route; sign-off DRC, LVS and routing pass
+     - 23,557 um2 die; 797 SLVT cells, 3.2%; IR drop 0.43% per rail; port skew 26.7 ps at SS; 1 slew pin (323 ps)

@@ -2,7 +2,7 @@
 
 Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE session frames from the MAC cluster on four 256-bit ingress buses, looks each one up by its session key, strips the Ethernet and PPPoE headers and sends the PPP frame toward the LNS inside outer Ethernet, IPv4, UDP and L2TP headers with a per-tunnel sequence number (Ns), on four 512-bit egress buses. Misses, discovery frames and every other frame leave unchanged. It is built in ASAP7 at 1.125 GHz as one hardened pipe partition (`lac_pipe`) placed four times around a spine of top-level logic (`orache_lac`), with 36 SRAM macros.
 
-The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 with a clock feed of its macros' own and an ECO whose signal route keeps the clock wires fixed. Its partial sign-off (layout and timing checks, on the ECO's database before any stream) passes IR drop (0.43% against 0.5%), port skew (32 ps against 44 ps), grid and power, and misses setup by 33.6 ps on the `rsp_template` inputs (each through two hold cells where one would do), hold by 9.0 ps on two input ports, slew on 4 pins and routing by 2 markers. Its last full sign-off is still run r18's, which fails. The top `orache_lac` was rebuilt on views of r24's routed partition before its ECO (run r25): its partial sign-off passes every check that ran, setup (+13.8 ps), hold (+7.9 ps), slew, port skew (30 ps), routing and IR drop (1.88% against 2.5%); DRC, LVS and the function and logic checks were not run, and it must be built again on the final partition's views. Its last full sign-off is run r13's, which fails.
+The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 with a clock feed of its macros' own, and its ECO of run r27 swaps cells to SLVT after routing and routes around the macro edges. Its full sign-off of r27 passes DRC, LVS, routing, setup (+6.6 ps), IR drop (0.43% against 0.5%), port skew (27 ps against 44 ps) and the function and logic checks, and fails on hold at one input port (`rst_n`, -6.2 ps at FF), with one slew pin (323 ps against 320 ps) and its die-area goal open. The top `orache_lac` was rebuilt on views of r24's routed partition before its ECO (run r25): its partial sign-off passes every check that ran, setup (+13.8 ps), hold (+7.9 ps), slew, port skew (30 ps), routing and IR drop (1.88% against 2.5%); DRC, LVS and the function and logic checks were not run, and it must be built again on the final partition's views. Its last full sign-off is run r13's, which fails.
 
 <img src="runs/r25_orache_lac_final.png" width="200" alt="orache_lac: four partitions stacked north to south around the spine, whose four template macros stand in one row, with link channels between the partitions">
 
@@ -15,13 +15,13 @@ The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 wi
 | spine round trip | 8 cycles or less, equal for all pipes | 6 on every pipe | `scripts/check_targets.py bench` (RTL run with the bench's probes) |
 | partition cells | 26,000 estimate (limit 52,000 x 1.5) | 25,018 placed, fill aside (19,809 at synthesis) | sign-off, r18 |
 | spine cells | 16,000 estimate (limit 32,000 x 1.5) | 19,342 at `NUM_TUNNELS` 32, at synthesis | r02 |
-| `lac_pipe` setup at SS, func | 0 | -33.6 ps (`rsp_template` through two hold cells, 144 endpoints) | partial sign-off, r24 |
-| `lac_pipe` hold at FF | 0 | -9.0 ps (`rst_n` and `rx_valid` inputs, 2 endpoints) | partial sign-off, r24 |
-| `lac_pipe` shift mode | 0 | setup +5.53 ns, hold -52.4 ps at FF | sign-off, r18 |
-| `lac_pipe` router violations, DRC, LVS | none | 2 markers (r24, DRC and LVS not run); 0, pass, pass in r18 | partial sign-off, r24; sign-off, r18 |
-| `lac_pipe` static IR drop | 0.5% per rail | 0.43% VDD, 0.43% VSS | partial sign-off, r24 |
-| `lac_pipe` clock | slew 60 ps at TT, port registers within 44 ps of the mean | skew 108 ps, latency 294 ps at SS, slew 17 ps; port skew 32 ps | partial sign-off, r24 |
-| `lac_pipe` power | none | 76.9 mW at TT (workload) | sign-off, r18 |
+| `lac_pipe` setup at SS, func | 0 | +6.6 ps | sign-off, r27 |
+| `lac_pipe` hold at FF | 0 | -6.2 ps (`rst_n` input, 1 endpoint) | sign-off, r27 |
+| `lac_pipe` shift mode | 0 | setup +5.57 ns, hold +2.4 ps at FF | sign-off, r27 |
+| `lac_pipe` router violations, DRC, LVS | none | 0, pass, pass | sign-off, r27 |
+| `lac_pipe` static IR drop | 0.5% per rail | 0.43% VDD, 0.43% VSS | sign-off, r27 |
+| `lac_pipe` clock | slew 60 ps at TT, port registers within 44 ps of the mean | skew 103 ps, latency 291 ps at SS, slew 17 ps; port skew 27 ps | sign-off, r27 |
+| `lac_pipe` power | none | 76.9 mW at TT (workload) | sign-off, r27 |
 | `orache_lac` placed WNS at SS | -45 ps | +13.2 ps | r13 |
 | `orache_lac` global route | no overflow | none in 30 passes | r13 |
 | `orache_lac` setup at SS, func | 0 | +13.8 ps | partial sign-off, r25 |
@@ -33,8 +33,8 @@ The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 wi
 | `orache_lac` hold buffers | room in the utilization | 5,771 after the tree, 1,588 after global route | r13 |
 | partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um (2:1), 43% (open), 46.7% after routing | r03, r07 |
 | die | about 215 x 550 um | 224.64 x 572.40 um | r04 |
-| SLVT share | 28% per level | 0.05% in the partition after its ECO (12 cells, r24), 1.2% in the top after its ECO (368 cells, r25) | ECO stage logs, r24 and r25 |
-| mutants caught | 85% | 29 of 30 at the top (CI), 90% at the partition (86.7% by its own bench) | CI on 6fd3465 and 3c3675a; partition sign-off, r18 |
+| SLVT share | 28% per level | 3.2% in the partition after its ECO (797 cells, r27), 1.2% in the top after its ECO (368 cells, r25) | ECO stage logs, r27 and r25 |
+| mutants caught | 85% | 29 of 30 at the top (CI), 90% at the partition (27 of 30, 2 more proved equivalent) | CI on 6fd3465 and 3c3675a; partition sign-off, r27 |
 | coverage | 90% of lines and branches | 100% and 100% | CI; sign-off r07 |
 
 Figures rest on the kit's typical-only SRAM Liberty views with a 10% derate, so they are estimates.
@@ -88,13 +88,13 @@ The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs i
 
 What is not met yet, and known weaknesses. Each miss of a sign-off check stands in `signoff/pending` with its figure.
 
-- The partition's latest full sign-off is run r18's, which fails. Its rebuild of run r24 has only a partial sign-off (layout and timing checks, no stream), which misses setup by 33.6 ps on 144 endpoints, all `rsp_template` inputs through two HB4xp67 hold cells: the same path holds with 65 ps to spare at FF, so one cell would do, but the ECO's setup repair runs without buffer removal and cannot take a hold cell out. An ECO move that removes such cells where the FF hold slack covers them is the next step. Hold misses by 9.0 ps on the `rst_n` and `rx_valid` inputs, slew on 4 pins (350 ps at SS).
-- The ECO's route of every signal net ends with one router marker beside session way 1 after 64 passes (run r24), and the partial sign-off counts two. The stage then keeps its database as a failed one, so `make gds` stops at the partition's ECO and no partition stream or view of r24 exists. A second ECO round that routes among the kept wires stalled again (1,236 markers after 7 passes), as in runs r18 and r20.
-- The ECO's route keeps the clock wires fixed: in r24 the router left all 421 kept clock wires as they were, where it had moved the root trunk in r21. The estimate after repair (+0.1 ps) still fell to -29.2 ps once every signal net was routed again, mostly through the hold cells above.
-- The partition's macros have their own clock feed (r24): the macro clocks come within -4 to +13 ps of their target 50 ps ahead of their registers at the tree stage, the tree's skew at sign-off fell from 217 ps to 108 ps, port skew passes (32 ps), and hold repair keeps 1,360 delay cells after the tree against 1,428. DR-11 is met at the tree stage; the routed macro clocks were not yet compared with their registers.
-- The top's last full sign-off (run r13) fails. Rebuilt on its redrawn grid and clock plan with views of r24's routed partition before its ECO (run r25), its partial sign-off passes setup, hold, slew, port skew, routing and IR drop; run r23, on views from r20, had missed hold by 5.0 ps and port skew by 12 ps. DRC (r13's 902 M6 width markers) and LVS have not run on the new grid, because no partition GDS of these builds exists.
+- The partition's full sign-off of run r27 fails on hold at `rst_n` alone: -6.2 ps at FF, where the same path has +7.0 ps of setup at SS on the ECO's extraction. Every cell that the ECO can add to the path is 2.3 to 2.6 times slower at SS than at FF, and moving the capture clock costs about 1.7 ps at SS for each ps at FF, so no change inside the partition closes both. The `rst_n` budget (`-max 625`, `-min -35`) has to be set again from flat timing. One slew pin is open at 323 ps against 320 ps (`_20820_/A`, at the end of a 117 um net that crosses the SRAM row and that the ECO's route lengthened).
+- The ECO routes every signal net again on a fresh global route, with the clock wires kept fixed, and then swaps cells to SLVT on the new wires for slew and setup, with a hold guard (run r27). Setup fell from +0.1 ps estimated to -24.0 ps once routed, and the swap of 781 cells brought it to +10.3 ps. Its route left one marker beside session way 1 in runs r24 and r26, where a net stepped from M4 to M5 37 nm from the SRAM's M4 obstruction; with M5 blocked within 0.15 um of the macro edges during the ECO's route, r27 converged in 21 passes. Routes among kept wires still stall in the partition (runs r18, r20, r24).
+- The ECO's move that takes hold cells off setup-critical paths found 187 candidates in r27 and took none off, because each cell's FF delay (46 to 49 ps) is larger than the hold slack that it leaves above the 10 ps margin.
+- The partition's macros have their own clock feed (r24): the macro clocks come within -4 to +13 ps of their target 50 ps ahead of their registers at the tree stage, the tree's skew at sign-off fell from 217 ps to 103 ps (r27), port skew passes (27 ps), and hold repair keeps 1,360 delay cells after the tree against 1,428. DR-11 is met at the tree stage; the routed macro clocks were not yet compared with their registers.
+- The top's last full sign-off (run r13) fails. Rebuilt on its redrawn grid and clock plan with views of r24's routed partition before its ECO (run r25), its partial sign-off passes setup, hold, slew, port skew, routing and IR drop; run r23, on views from r20, had missed hold by 5.0 ps and port skew by 12 ps. DRC (r13's 902 M6 width markers) and LVS have not run on the new grid. The partition stream of r27 now exists, and the top has still to be rebuilt on r27's views.
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
 - The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Every 53% outline tried (run r14) overflowed its global route. The top's die, 128,580 um2 against 120,000 um2, narrows with the partition.
-- In the partition's r18 sign-off, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. Two mutants of the top's draw survive: the shifter's header-flag enable (`emit & header_beat`) and its context-lane load (`newest_valid && newest_sop`). In legal traffic both registers hold the same value with or without the mutation when it is used, so no test at the ports separates them.
+- In the partition's r18 and r27 sign-offs, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. Two mutants of the top's draw survive: the shifter's header-flag enable (`emit & header_beat`) and its context-lane load (`newest_valid && newest_sop`). In legal traffic both registers hold the same value with or without the mutation when it is used, so no test at the ports separates them.
 - The scan-enable bench cannot see the SRAM wrappers' own gating, because the spine drops commands while `scan_en` is high before they reach a wrapper.
 - OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the flow's own shift-mode check clocks each gate's output with a generated clock of its own. The sign-off command times the gates itself.
