@@ -65,6 +65,10 @@ Full sign-off of r27 (build/signoff/lac_pipe), ``SIGNOFF FAIL lac_pipe``, 24 che
 The two pending rows that failed as met (setup and routing) are removed. What is left:
 
 - Hold at ``rst_n``: the ECO's extraction gives the same path +7.0 ps of setup at SS and -6.5 ps of hold at FF. Its cells (HB4xp67, BUFx2, HB1xp67) are 2.3 to 2.6 times slower at SS than at FF, and a later capture clock costs about 1.7 ps at SS for each ps at FF, so no cell or clock move inside the partition closes both sides. The budget of ``rst_n`` (``-max 625``, ``-min -35``) must be set again from flat timing.
-- Slew at ``_20820_/A``: a 117 um net from ``place3581`` (BUFx3, already SLVT) across the SRAM row, which the ECO route made longer. A scratch ECO with a wire length limit in its slew repair is run r29.
+- Slew at ``_20820_/A``: a 117 um net from ``place3581`` (BUFx3, already SLVT) across the SRAM row, which the ECO route made longer. A wire length limit in the ECO's slew repair did not help (run r29, below).
 
-Not run on r27: flat timing, the hand-off views check, the partition's scan simulation.
+The routed macro clocks of r27, timed on the ECO's extraction of its route (``5_eco_final.spef``): the register clocks span 248.5 to 351.5 ps at SS with a mean of 290.6 ps (153.3 to 232.6 ps, mean 179.4 ps at FF). The SRAM clock pins arrive at 233.0 to 247.1 ps at SS (134.2 to 143.5 ps at FF) and the register files' at 249.1 to 264.2 ps (153.8 to 156.2 ps), so the macros are clocked 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps ahead at FF, against the plan's 50 ps.
+
+Run r29 repeated r27's ECO in a scratch folder (``build/pipe_eco4``, 6 threads) from a copy of ``flow/eco.tcl`` whose only change is ``-max_wire_length 80`` on the slew repair, to buffer nets like the one above before the route. The repair found 473 long wires and inserted 540 buffers on 523 nets (r27: 94 buffers), 8,901 nets changed, and the route converged in 20 passes (13806 2292 1551 359 149 103 88 64 42 42 38 13 12 12 3 3 2 2 1 0). After routing, 12 pins were over the slew limit (r27: 4), and after the threshold swap 5 (r27: 1), with hold at -8.3 ps on 2 endpoints and setup +10.1 ps. More buffered long nets gave the fresh route more nets to lengthen, so the limit was not committed. The slew that the route adds is better met after the route, where the wires are known.
+
+Not run on r27: flat timing, the hand-off views check, the partition's scan simulation. No sign-off ran on r29.

@@ -286,3 +286,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none
      - 0 markers after 21 passes of the ECO's route; sign-off DRC, LVS and routing pass
      - 23,557 um2 die; 797 SLVT cells, 3.2%; IR drop 0.43% per rail; port skew 26.7 ps at SS; 1 slew pin (323 ps)
+   * - r29
+     - ``lac_pipe``
+     - ee898b1 with ``-max_wire_length 80`` on the ECO's slew repair (scratch copy), see record r27
+     - ECO stage in a scratch folder
+     - -22.8 after the ECO's route, +10.1 after its routed threshold swap
+     - 0.00 after the swap
+     - -9.4 ps after the ECO's route, -8.3 ps after the swap (2 endpoints)
+     - none
+     - 0 markers after 20 passes of the ECO's route
+     - 540 buffers on long wires; 5 slew pins left after the swap (r27: 1)

@@ -91,7 +91,7 @@ What is not met yet, and known weaknesses. Each miss of a sign-off check stands 
 - The partition's full sign-off of run r27 fails on hold at `rst_n` alone: -6.2 ps at FF, where the same path has +7.0 ps of setup at SS on the ECO's extraction. Every cell that the ECO can add to the path is 2.3 to 2.6 times slower at SS than at FF, and moving the capture clock costs about 1.7 ps at SS for each ps at FF, so no change inside the partition closes both. The `rst_n` budget (`-max 625`, `-min -35`) has to be set again from flat timing. One slew pin is open at 323 ps against 320 ps (`_20820_/A`, at the end of a 117 um net that crosses the SRAM row and that the ECO's route lengthened).
 - The ECO routes every signal net again on a fresh global route, with the clock wires kept fixed, and then swaps cells to SLVT on the new wires for slew and setup, with a hold guard (run r27). Setup fell from +0.1 ps estimated to -24.0 ps once routed, and the swap of 781 cells brought it to +10.3 ps. Its route left one marker beside session way 1 in runs r24 and r26, where a net stepped from M4 to M5 37 nm from the SRAM's M4 obstruction; with M5 blocked within 0.15 um of the macro edges during the ECO's route, r27 converged in 21 passes. Routes among kept wires still stall in the partition (runs r18, r20, r24).
 - The ECO's move that takes hold cells off setup-critical paths found 187 candidates in r27 and took none off, because each cell's FF delay (46 to 49 ps) is larger than the hold slack that it leaves above the 10 ps margin.
-- The partition's macros have their own clock feed (r24): the macro clocks come within -4 to +13 ps of their target 50 ps ahead of their registers at the tree stage, the tree's skew at sign-off fell from 217 ps to 103 ps (r27), port skew passes (27 ps), and hold repair keeps 1,360 delay cells after the tree against 1,428. DR-11 is met at the tree stage; the routed macro clocks were not yet compared with their registers.
+- The partition's macros have their own clock feed (r24): the macro clocks come within -4 to +13 ps of their target 50 ps ahead of their registers at the tree stage, the tree's skew at sign-off fell from 217 ps to 103 ps (r27), port skew passes (27 ps), and hold repair keeps 1,360 delay cells after the tree against 1,428. On the routed partition of r27 the macro clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps ahead at FF, against the plan's 50 ps.
 - The top's last full sign-off (run r13) fails. Rebuilt on its redrawn grid and clock plan with views of r24's routed partition before its ECO (run r25), its partial sign-off passes setup, hold, slew, port skew, routing and IR drop; run r23, on views from r20, had missed hold by 5.0 ps and port skew by 12 ps. DRC (r13's 902 M6 width markers) and LVS have not run on the new grid. The partition stream of r27 now exists, and the top has still to be rebuilt on r27's views.
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
 - The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Every 53% outline tried (run r14) overflowed its global route. The top's die, 128,580 um2 against 120,000 um2, narrows with the partition.
