@@ -296,3 +296,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none
      - 0 markers after 20 passes of the ECO's route
      - 540 buffers on long wires; 5 slew pins left after the swap (r27: 1)
+   * - r28
+     - ``orache_lac``
+     - ee898b1, see record (partition views from r27)
+     - tree, routes, ECO, fill, stream, full sign-off (FAIL on a pending row that passes)
+     - +1.5 after global route repair; -26.8 before the ECO's repair, -1.5 after; sign-off +12.5 (func, SS)
+     - 0.00 in sign-off
+     - +8.9 ps after global route repair; -10.1 ps before the ECO's repair, +1.4 ps after; sign-off +1.4 ps; 2,443 hold cells after the tree
+     - none
+     - 0 markers in 10 passes (1 h 01 min); 0 after the ECO's route (7 passes); sign-off LVS passes, DRC 2 markers of M5.W.3
+     - 128,580 um2 die; IR drop 1.60% VSS, 1.88% VDD; port skew 41.8 ps at SS

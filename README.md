@@ -2,9 +2,9 @@
 
 Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE session frames from the MAC cluster on four 256-bit ingress buses, looks each one up by its session key, strips the Ethernet and PPPoE headers and sends the PPP frame toward the LNS inside outer Ethernet, IPv4, UDP and L2TP headers with a per-tunnel sequence number (Ns), on four 512-bit egress buses. Misses, discovery frames and every other frame leave unchanged. It is built in ASAP7 at 1.125 GHz as one hardened pipe partition (`lac_pipe`) placed four times around a spine of top-level logic (`orache_lac`), with 36 SRAM macros.
 
-The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 with a clock feed of its macros' own, and its ECO of run r27 swaps cells to SLVT after routing and routes around the macro edges. Its full sign-off of r27 passes DRC, LVS, routing, setup (+6.6 ps), IR drop (0.43% against 0.5%), port skew (27 ps against 44 ps) and the function and logic checks, and fails on hold at one input port (`rst_n`, -6.2 ps at FF), with one slew pin (323 ps against 320 ps) and its die-area goal open. The top `orache_lac` was rebuilt on views of r24's routed partition before its ECO (run r25): its partial sign-off passes every check that ran, setup (+13.8 ps), hold (+7.9 ps), slew, port skew (30 ps), routing and IR drop (1.88% against 2.5%); DRC, LVS and the function and logic checks were not run, and it must be built again on the final partition's views. Its last full sign-off is run r13's, which fails.
+The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 with a clock feed of its macros' own, and its ECO of run r27 swaps cells to SLVT after routing and routes around the macro edges. Its full sign-off of r27 passes DRC, LVS, routing, setup (+6.6 ps), IR drop (0.43% against 0.5%), port skew (27 ps against 44 ps) and the function and logic checks, and fails on hold at one input port (`rst_n`, -6.2 ps at FF), with one slew pin (323 ps against 320 ps) and its die-area goal open. The top `orache_lac` was rebuilt on the views of r27's partition (run r28). Its full sign-off passes timing in both modes (setup +12.5 ps, hold +1.4 ps), slew, port skew (42 ps against 44 ps), routing, IR drop (1.88% against 2.5%) and the function and logic checks, and LVS finds no fault. DRC leaves 2 markers of M5.W.3 in the spine, and the level stays open while the partition is not signed off and its die-area goal is missed.
 
-<img src="runs/r25_orache_lac_final.png" width="200" alt="orache_lac: four partitions stacked north to south around the spine, whose four template macros stand in one row, with link channels between the partitions">
+<img src="runs/r28_orache_lac_final.png" width="200" alt="orache_lac: four partitions stacked north to south around the spine, whose four template macros stand in one row, with link channels between the partitions">
 
 ## Targets and results
 
@@ -24,16 +24,16 @@ The design is not signed off. The partition `lac_pipe` was rebuilt in run r24 wi
 | `lac_pipe` power | none | 76.9 mW at TT (workload) | sign-off, r27 |
 | `orache_lac` placed WNS at SS | -45 ps | +13.2 ps | r13 |
 | `orache_lac` global route | no overflow | none in 30 passes | r13 |
-| `orache_lac` setup at SS, func | 0 | +13.8 ps | partial sign-off, r25 |
-| `orache_lac` hold at FF | 0 | +7.9 ps | partial sign-off, r25 |
-| `orache_lac` router markers, DRC, LVS | none | no open, short or violation (r25, DRC and LVS not run); 908 DRC markers and LVS shorts in r13 | partial sign-off, r25; sign-off, r13 |
-| `orache_lac` clock port skew | 44 ps | 30 ps at SS | partial sign-off, r25 |
+| `orache_lac` setup at SS, func | 0 | +12.5 ps (output ports +5.3 ps) | sign-off, r28 |
+| `orache_lac` hold at FF | 0 | +1.4 ps | sign-off, r28 |
+| `orache_lac` router markers, DRC, LVS | none | 0, 2 markers of M5.W.3, pass | sign-off, r28 |
+| `orache_lac` clock port skew | 44 ps | 42 ps at SS, 32 ps at FF | sign-off, r28 |
 | flat timing, both levels, all four instances | every port within budget | setup: all ports met, design -13 ps; hold at FF: inner pipes' `rsp_*` inputs -50 ps | `make flat-timing`, r13 |
-| `orache_lac` static IR drop | 2.5% per rail | 1.60% VSS, 1.88% VDD | partial sign-off, r25 |
+| `orache_lac` static IR drop | 2.5% per rail | 1.60% VSS, 1.88% VDD | sign-off, r28 |
 | `orache_lac` hold buffers | room in the utilization | 5,771 after the tree, 1,588 after global route | r13 |
 | partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um (2:1), 43% (open), 46.7% after routing | r03, r07 |
 | die | about 215 x 550 um | 224.64 x 572.40 um | r04 |
-| SLVT share | 28% per level | 3.2% in the partition after its ECO (797 cells, r27), 1.2% in the top after its ECO (368 cells, r25) | ECO stage logs, r27 and r25 |
+| SLVT share | 28% per level | 3.2% in the partition after its ECO (797 cells, r27), 1.5% in the top after its ECO (457 cells, r28) | ECO stage logs, r27 and r28 |
 | mutants caught | 85% | 29 of 30 at the top (CI), 90% at the partition (27 of 30, 2 more proved equivalent) | CI on 6fd3465 and 3c3675a; partition sign-off, r27 |
 | coverage | 90% of lines and branches | 100% and 100% | CI; sign-off r07 |
 
@@ -92,7 +92,7 @@ What is not met yet, and known weaknesses. Each miss of a sign-off check stands 
 - The ECO routes every signal net again on a fresh global route, with the clock wires kept fixed, and then swaps cells to SLVT on the new wires for slew and setup, with a hold guard (run r27). Setup fell from +0.1 ps estimated to -24.0 ps once routed, and the swap of 781 cells brought it to +10.3 ps. Its route left one marker beside session way 1 in runs r24 and r26, where a net stepped from M4 to M5 37 nm from the SRAM's M4 obstruction; with M5 blocked within 0.15 um of the macro edges during the ECO's route, r27 converged in 21 passes. Routes among kept wires still stall in the partition (runs r18, r20, r24).
 - The ECO's move that takes hold cells off setup-critical paths found 187 candidates in r27 and took none off, because each cell's FF delay (46 to 49 ps) is larger than the hold slack that it leaves above the 10 ps margin.
 - The partition's macros have their own clock feed (r24): the macro clocks come within -4 to +13 ps of their target 50 ps ahead of their registers at the tree stage, the tree's skew at sign-off fell from 217 ps to 103 ps (r27), port skew passes (27 ps), and hold repair keeps 1,360 delay cells after the tree against 1,428. On the routed partition of r27 the macro clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps ahead at FF, against the plan's 50 ps.
-- The top's last full sign-off (run r13) fails. Rebuilt on its redrawn grid and clock plan with views of r24's routed partition before its ECO (run r25), its partial sign-off passes setup, hold, slew, port skew, routing and IR drop; run r23, on views from r20, had missed hold by 5.0 ps and port skew by 12 ps. DRC (r13's 902 M6 width markers) and LVS have not run on the new grid. The partition stream of r27 now exists, and the top has still to be rebuilt on r27's views.
+- The top's full sign-off of run r28, on the views of r27's partition, fails only on a pending row that now passes (r13's LVS shorts, removed). DRC leaves 2 markers of M5.W.3 in the spine at (113.44, 339.6), not yet looked at; r13's 902 M6.W.2 markers are gone with the redrawn grid. Flat timing across both levels has not run on r27 and r28.
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
 - The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Every 53% outline tried (run r14) overflowed its global route. The top's die, 128,580 um2 against 120,000 um2, narrows with the partition.
 - In the partition's r18 and r27 sign-offs, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. Two mutants of the top's draw survive: the shifter's header-flag enable (`emit & header_beat`) and its context-lane load (`newest_valid && newest_sop`). In legal traffic both registers hold the same value with or without the mutation when it is used, so no test at the ports separates them.
