@@ -336,9 +336,9 @@ They were set once more from the first flat timing of both levels (run r13, all 
      - time inside the partition at SS (ps)
    * - ``rx_*``
      - 0 to 380
-     - 429 (``u_pipe3``)
-     - -35 to 450
-     - 411.9
+     - 429 (``u_pipe3``), 457 in run r28
+     - -35 to 480
+     - 381.9
    * - ``tx_*``
      - 0 to 465
      - 529 (``u_pipe1``)
@@ -346,8 +346,8 @@ They were set once more from the first flat timing of both levels (run r13, all 
      - 311.9
    * - ``req_*``
      - 0 to 711.9
-     - 365 (``u_pipe3``)
-     - -35 to 390
+     - 365 (``u_pipe3``), hold -112 in run r28 (``u_pipe1``)
+     - -125 to 390
      - 471.9
    * - ``rsp_*``
      - 0 to 711.9
@@ -356,9 +356,9 @@ They were set once more from the first flat timing of both levels (run r13, all 
      - 351.9
    * - ``rst_n``
      - 0 to 711.9
-     - 536 + 68 (``u_pipe3``)
-     - -35 to 625
-     - 236.9
+     - 568 (``u_pipe1``, run r28), hold 105 (run r13)
+     - 95 to 590
+     - 271.9
    * - ``scan_in*``, ``scan_en``
      - 0 to 380
      - 516 (``u_pipe0``)
@@ -369,6 +369,10 @@ They were set once more from the first flat timing of both levels (run r13, all 
      - 554 (``u_pipe0``)
      - 0 to 465, kept
      - 396.9
+
+Three budgets were set once more from the flat timing of run r28, the top rebuilt on the partition of run r27, by the same rule. The top's ingress path to ``u_pipe3`` now takes 457 ps, so ``rx_*`` gets 480 ps. The spine registers that capture the requests of ``u_pipe1`` are clocked after that copy's registers at FF (56 ps for ``req_config_data[90]``), so its flat hold delay came to -112 ps, and ``req_*`` gets a minimum of -125 ps. Its flat hold slack had come down to 2.4 ps under the old minimum, while its setup keeps over 400 ps.
+
+``rst_n`` also got a minimum of its own. In the partition's sign-off of run r27 its hold missed by 6.2 ps at FF with -35 ps while its setup had 7.0 ps to spare at SS. No cell closes that window, because every delay added to the path costs 2.3 to 2.6 times as much at SS as it gains at FF. The -35 ps rule counts only the clock spread at a copy's clock pin, but the top's reset register reaches every copy over a long wire and a port buffer, so its minimum is its own flat hold delay less the 10 ps margin. The flat hold delay was 105 ps in run r13 and 156 ps in run r28, which gives 95 ps. The maximum is the flat figure of run r28 (568 ps in ``u_pipe1``) plus 20 ps, or 590 ps. Run r28's top was balanced to the partition's insertion delay, so the 68 ps that run r13 added is already in that figure.
 
 ``scan_out*`` keeps its first maximum. Its flat paths had 31 ps or more of slack in every copy with it, and the larger figure would leave the partition's chain ends about 26 ps short. The spine links now give the partition 472 ps for a request and 352 ps for a response, where the first split gave 150, because the flat paths showed that the top wire of even the outer links takes under 420 ps. The ``rsp_valid`` input drives the enable of the response register's clock gate, whose clock runs about 150 ps ahead of the registers, so it needs the larger share. ``make budget-report`` prints every port's final budget against its flat slack in each copy.
 

@@ -11,6 +11,7 @@ sdc = ["constraints/lac_pipe_shift.sdc"]
 
 # Budgets set once from the first flat timing of both levels (run r13), each covering the
 # worst of the four copies with 20 ps of setup margin at SS and 10 ps of hold margin at FF.
+# rx*, req_* and rst_n were set again by the same rule from the flat timing of run r28.
 # The minimum of -35 ps on inputs and on the requests covers the top's clock spread at a
 # copy's clock pin at FF (24 ps) and the margin.
 
@@ -21,11 +22,12 @@ modes = ["func"]
 output_ns = [0.0, 0.550]
 load_ff = 20
 
-# requests: the top takes 365 ps at most, in the outer copies
+# requests: the top takes 365 ps at most, in the outer copies; the minimum covers the
+# spine's link registers clocked 112 ps after the copy's mean at FF (u_pipe1, run r28)
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-output_ns = [-0.035, 0.390]
+output_ns = [-0.125, 0.390]
 
 # responses: the top takes 418 ps in the outer copies, and a balanced top gives them back
 # the 68 ps by which its spine registers ran ahead of the partitions' in run r13
@@ -34,11 +36,12 @@ name = "rsp_*"
 modes = ["func"]
 input_ns = [-0.035, 0.510]
 
-# reset from the top's reset register, taken like the responses
+# reset from the top's reset register; the minimum is its flat hold delay of run r13
+# (105 ps) less 10 ps, and the maximum its flat delay of run r28 (568 ps) plus 20 ps
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.035, 0.625]
+input_ns = [0.095, 0.590]
 
 # scan out, wired to the top's pins; the flat path had 31 ps of slack with this budget
 [[timing.port]]
@@ -46,11 +49,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.465]
 
-# ingress: the top's 360 ps, its port buffer and the clock spread take 429 ps
+# ingress: the top's 360 ps, its port buffer and the clock spread take 457 ps (u_pipe3,
+# run r28)
 [[timing.port]]
 name = "rx*"
 modes = ["func"]
-input_ns = [-0.035, 0.450]
+input_ns = [-0.035, 0.480]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

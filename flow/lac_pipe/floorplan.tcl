@@ -448,8 +448,10 @@ set_io_pin_constraint -pin_names [ports_like rsp_*] -region [format "bottom:%.2f
 
 # Reset and scan beside the requests, the clock in the middle of the south edge
 set_io_pin_constraint -pin_names [concat [ports_like rst_n] [ports_like scan_*]] -region [format "bottom:%.2f-%.2f" $sram_west [expr {$sram_west + $sram_width}]]
+# Keep the clock pin one track wide, because M5 may not be drawn at an even multiple of its
+# minimum width (M5.W.3), and the top's DRC reads the pin's shape as drawn M5
 set grid 2.16
-place_pin -pin_name clk -layer M5 -location [list [expr {$grid * round($die_width / 2 / $grid) + 0.012}] 0.096] -pin_size {0.048 0.192}
+place_pin -pin_name clk -layer M5 -location [list [expr {$grid * round($die_width / 2 / $grid) + 0.012}] 0.096] -pin_size {0.024 0.192}
 
 # Keep the south-edge pins off the M5 straps' tracks. The top continues the straps across
 # its channels, and a link pin on such a track shorts to the strap just outside the edge.
