@@ -417,14 +417,16 @@ def check_liberty(args, abstract, report):
         else:
             corners.append(corner)
 
-    # Time the routed partition at each corner, constraints before parasitics
+    # Time the routed partition at each corner from its SPEF view, constraints before
+    # parasitics. The extractor's parasitics timed in place give a shorter clock tree than the
+    # same parasitics read back from SPEF, which is what sign-off and the model read.
     for corner in corners:
         flat_script = os.path.join(args.work, f"flat_{corner}.tcl")
         with open(flat_script, "w") as script:
             script.write(f"source flow/{PIPE}/setup.tcl\nlappend vt_list SLVT\nsource flow/platform.tcl\nread_db {args.pipe_db}\n")
             script.write(f"foreach lib [concat [corner_libs {corner}] $macro_libs] {{ read_liberty $lib }}\n")
             script.write(arc_constraints())
-            script.write("source flow/views/parasitics.tcl\n")
+            script.write(f"read_spef {view_path(args, PIPE, f'_{corner}.spef')}\n")
             script.write(arc_report())
         command = ["openroad", "-exit", "-no_init", "-threads", "1", flat_script]
         sessions[("flat", corner)] = run_session(command, os.path.join(args.work, f"flat_{corner}.log"))

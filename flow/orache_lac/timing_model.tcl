@@ -14,13 +14,15 @@ foreach lib [concat [corner_libs $corner] $macro_libs] {
   read_liberty $lib
 }
 
-# Drop the port driver and the derates from the partition's constraints.
-# write_timing_model counts the clock driver into every arc, and the top derates the model's arcs itself.
+# Drop the port driver, the port loads and the derates from the partition's constraints.
+# write_timing_model counts the clock driver into every arc, and it adds the port load to
+# the load of every output table, which made the SS model of run r27 34 to 66 ps slower
+# than the routed partition at its outputs. The top derates the model's arcs itself.
 set source_file [open constraints/lac_pipe_func.sdc]
 set model_sdc $views/lac_pipe_model_$corner.sdc
 set model_file [open $model_sdc w]
 foreach line [split [read $source_file] "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_timing_derate)} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_load|set_timing_derate)} $line]} {
     puts $model_file $line
   }
 }
