@@ -31,9 +31,11 @@ set outside [at_mean_arrival clk]
 # Port budgets, set once from the flat timing of both levels in run r13. Each covers the
 # worst of the four copies with 20 ps of setup margin at SS and 10 ps of hold margin at
 # FF. The -35 ps minimum covers the top's clock spread at a copy's clock pin at FF. The
-# flat timing of run r28 moved rx_* above its maximum and req_* below its minimum, and
-# rst_n's own flat hold delay (105 ps in run r13) gives it a minimum of its own, so these
-# three were set again from the same rule.
+# flat timing of run r28 moved rx_* above its maximum, and rst_n's own flat hold delay
+# (105 ps in run r13) gives it a minimum of its own, so these two were set again from the
+# same rule. req_* keeps -35 ps, because the top's hold repair closes the rest of the
+# flat hold path on its side: -125 ps put about 100 hold cells at the band's west mouth,
+# and the nets from the west column then detoured to 280 um and 671 ps of slew (run r30).
 
 # Ingress from the MAC cluster
 set_input_delay {*}$outside -max 480 [get_ports rx_*]
@@ -45,7 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports tx_*]
 
 # Spine links and the reset register at the top
 set_output_delay {*}$outside -max 390 [get_ports req_*]
-set_output_delay {*}$outside -min -125 [get_ports req_*]
+set_output_delay {*}$outside -min -35 [get_ports req_*]
 set_input_delay {*}$outside -max 510 [get_ports rsp_*]
 set_input_delay {*}$outside -min -35 [get_ports rsp_*]
 set_input_delay {*}$outside -max 590 [get_ports rst_n]

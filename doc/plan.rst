@@ -347,7 +347,7 @@ They were set once more from the first flat timing of both levels (run r13, all 
    * - ``req_*``
      - 0 to 711.9
      - 365 (``u_pipe3``), hold -112 in run r28 (``u_pipe1``)
-     - -125 to 390
+     - -35 to 390
      - 471.9
    * - ``rsp_*``
      - 0 to 711.9
@@ -370,7 +370,9 @@ They were set once more from the first flat timing of both levels (run r13, all 
      - 0 to 465, kept
      - 396.9
 
-Three budgets were set once more from the flat timing of run r28, the top rebuilt on the partition of run r27, by the same rule. The top's ingress path to ``u_pipe3`` now takes 457 ps, so ``rx_*`` gets 480 ps. The spine registers that capture the requests of ``u_pipe1`` are clocked after that copy's registers at FF (56 ps for ``req_config_data[90]``), so its flat hold delay came to -112 ps, and ``req_*`` gets a minimum of -125 ps. Its flat hold slack had come down to 2.4 ps under the old minimum, while its setup keeps over 400 ps.
+Two budgets were set once more from the flat timing of run r28, the top rebuilt on the partition of run r27, by the same rule. The top's ingress path to ``u_pipe3`` now takes 457 ps, so ``rx_*`` gets 480 ps.
+
+The requests keep their minimum of -35 ps although their flat hold delay came to -112 ps in ``u_pipe1``, because the spine registers that capture them are clocked after that copy's registers at FF (56 ps for ``req_config_data[90]``). The top's hold repair times the partition's model and closes that part of the path on its own side, so the flat paths held in every copy (2.4 ps or more in run r28). A minimum of -125 ps was tried in run r30. It put about 100 hold cells on the configuration words at the west mouth of the south band, and the nets from the west column to the header builder then detoured to as much as 280 um, with slews up to 671 ps.
 
 ``rst_n`` also got a minimum of its own. In the partition's sign-off of run r27 its hold missed by 6.2 ps at FF with -35 ps while its setup had 7.0 ps to spare at SS. No cell closes that window, because every delay added to the path costs 2.3 to 2.6 times as much at SS as it gains at FF. The -35 ps rule counts only the clock spread at a copy's clock pin, but the top's reset register reaches every copy over a long wire and a port buffer, so its minimum is its own flat hold delay less the 10 ps margin. The flat hold delay was 105 ps in run r13 and 156 ps in run r28, which gives 95 ps. The maximum is the flat figure of run r28 (568 ps in ``u_pipe1``) plus 20 ps, or 590 ps. Run r28's top was balanced to the partition's insertion delay, so the 68 ps that run r13 added is already in that figure.
 

@@ -1,5 +1,5 @@
-r28: flat timing of both levels, and three budgets set again
-===========================================================
+r28: flat timing of both levels, and the budgets set again
+=========================================================
 
 ``make flat-timing`` timed the top of run r28 flat, with each of its four partition copies replaced by the netlist and parasitics of run r27's partition, from the two sign-off folders (``build/signoff/lac_pipe`` and ``build/signoff/orache_lac``). It took 3 min 43 s at 4 threads, with setup at SS and hold at FF, 5% OCV and the 10% derate on the SRAM views. This is the first flat run since run r13.
 
@@ -72,7 +72,7 @@ Budgets against the flat paths
      - min -35
      - -112 (``req_config_data``, ``u_pipe1``)
      - -77
-     - min -125
+     - kept (min -125 tried in run r30)
    * - ``rst_n``
      - hold, FF
      - min -35
@@ -86,8 +86,8 @@ Budgets against the flat paths
      - -93
      - kept
 
-The first two had positive flat slack only because the partition met its budgets with room to spare, and ``req_tunnel`` of ``u_pipe3`` was down to 2.4 ps. Both were set again by the rule of run r13 (20 ps of setup margin, 10 ps of hold margin, rounded to 5 ps). ``rst_n`` gets a minimum of its own, its flat hold delay less 10 ps, because the blanket -35 ps left the partition's hold at that port 6.2 ps short in run r27 with only 7.0 ps of setup to trade (see record r27). ``scan_out*`` keeps its first maximum, as decided in run r14, because its flat slack is +18 ps or more and the larger budget would cost the partition's chain ends about 26 ps.
+The first two had positive flat slack only because the partition met its budgets with room to spare, and ``req_tunnel`` of ``u_pipe3`` was down to 2.4 ps. ``rx_*`` was set again by the rule of run r13 (20 ps of setup margin, rounded to 5 ps). ``req_*`` was set to -125 ps by the same rule for run r30 and then back to -35 ps: the top's hold repair times the partition's model and closes the rest of these paths on its side, while the larger minimum put about 100 hold cells at the west mouth of the partition's south band and made the ECO's route of run r30 detour the nets that cross it (see record r30). ``rst_n`` gets a minimum of its own, its flat hold delay less 10 ps, because the blanket -35 ps left the partition's hold at that port 6.2 ps short in run r27 with only 7.0 ps of setup to trade (see record r27). ``scan_out*`` keeps its first maximum, as decided in run r14, because its flat slack is +18 ps or more and the larger budget would cost the partition's chain ends about 26 ps.
 
-The new budgets are in ``constraints/lac_pipe_func.sdc`` and ``signoff/lac_pipe.toml``. They change the partition's recorded inputs, so the partition is rebuilt from its floorplan (run r30), and the top after it.
+The new budgets are in ``constraints/lac_pipe_func.sdc`` and ``signoff/lac_pipe.toml``. They change the partition's recorded inputs, so the partition is rebuilt from its floorplan (runs r30 and r32).
 
 Not run: flat timing at TT, and flat timing in the shift mode.

@@ -306,3 +306,33 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none
      - 0 markers in 10 passes (1 h 01 min); 0 after the ECO's route (7 passes); sign-off LVS passes, DRC 2 markers of M5.W.3
      - 128,580 um2 die; IR drop 1.60% VSS, 1.88% VDD; port skew 41.8 ps at SS
+   * - r28 flat
+     - both
+     - aba3ba5, see record r28_flat_timing (r28's top with r27's partition in all four copies)
+     - ``make flat-timing`` at SS and FF
+     - +12.5 (design), every ``lac_pipe`` port positive in all four copies
+     - not summed
+     - +1.4 ps (design), ``req_tunnel`` of ``u_pipe3`` +2.4 ps
+     - not run
+     - not run
+     - ``rx_*`` and ``rst_n`` set again from it; a new ``req_*`` minimum tried in r30 and dropped
+   * - r31
+     - ``lac_pipe``
+     - aba3ba5 with the record's patch, scratch builds, see record
+     - placement and global-route check of the 53% outline with the SRAM row between two bands
+     - +32.4 and +45.4 (placement); -44.2 and -239.6 (route check)
+     - 0 (placement)
+     - not judged
+     - 15,138 and 11,551 edges (5 passes); r14's B3 rebuilt on aba3ba5: 4,110
+     - not run
+     - 9,669 um2 of cells and macros at the floorplan, 53.0%, die 178.20 x 108.00 um
+   * - r30
+     - ``lac_pipe``
+     - f4d2482, see record (ECO in scratch folders)
+     - floorplan to detailed route; ECO with a slew repair on the global route (failed), committed ECO in a scratch folder
+     - +6.0 before the ECO's repair; -23.7 after its route, +10.2 after the routed threshold swap
+     - 0.00 after the swap
+     - -33.5 ps before the ECO's repair; -6.0 ps after its route (36 endpoints, ``req_config_data``); 1,446 hold cells after the tree
+     - none
+     - 0 markers in 28 passes (45 min); 0 after the ECO's route (11 passes)
+     - 16 slew pins after the ECO, worst 671 ps; not kept

@@ -491,11 +491,36 @@ def model_files(netlists, liberty_names, build):
     if not hand_written:
         raise CheckError("no models in tb/cells or tb/macros")
     known = set(liberty_names)
+    ports_of = {}
     for path in hand_written:
         with open(path) as handle:
-            known.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.MULTILINE))
+            text = handle.read()
+        for name, body in re.findall(r"^\s*module\s+(\w+)\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL):
+            known.add(name)
+            ports_of[name] = re.findall(r"\b(?:input|output)\s+(?:logic\s+)?(\w+)", body)
     for netlist in netlists:
         known.update(netlist.modules)
+
+    # Give the LVT and SLVT cells of a hand-written RVT model (the ECO swaps the clock gate)
+    # a wrapper of that model, because the threshold changes only the delays
+    wrappers = {}
+    for netlist in netlists:
+        for module in netlist.modules.values():
+            for instance in module.instances:
+                rvt = re.sub(r"_(L|SL)$", "_R", instance.master)
+                if instance.master not in known and rvt != instance.master and ports_of.get(rvt):
+                    wrappers[instance.master] = rvt
+    wrapper_file = os.path.join(build, "threshold_cells.v")
+    with open(wrapper_file, "w") as handle:
+        handle.write("// Threshold variants of the hand-written cell models\n\n")
+        for name, rvt in sorted(wrappers.items()):
+            ports = ports_of[rvt]
+            handle.write(f"module {name} ({', '.join(ports)});\n")
+            handle.write("".join(f"  inout {port};\n" for port in ports))
+            handle.write(f"  {rvt} model ({', '.join(f'.{port}({port})' for port in ports)});\nendmodule\n\n")
+    known.update(wrappers)
+    if wrappers:
+        say(f"  wrapped threshold variants: {', '.join(sorted(wrappers))}")
 
     # Stub the physical-only cells, which have no pins and no Liberty view
     stubs = set()
@@ -514,7 +539,7 @@ def model_files(netlists, liberty_names, build):
             handle.write(f"module {name};\nendmodule\n\n")
     if stubs:
         say(f"  stubbed physical-only cells: {', '.join(sorted(stubs))}")
-    return hand_written + [stub_file]
+    return hand_written + [wrapper_file, stub_file]
 
 
 def cut_netlist(netlist, chains, spec, source, build):

@@ -11,7 +11,7 @@ sdc = ["constraints/lac_pipe_shift.sdc"]
 
 # Budgets set once from the first flat timing of both levels (run r13), each covering the
 # worst of the four copies with 20 ps of setup margin at SS and 10 ps of hold margin at FF.
-# rx*, req_* and rst_n were set again by the same rule from the flat timing of run r28.
+# rx* and rst_n were set again by the same rule from the flat timing of run r28.
 # The minimum of -35 ps on inputs and on the requests covers the top's clock spread at a
 # copy's clock pin at FF (24 ps) and the margin.
 
@@ -22,12 +22,12 @@ modes = ["func"]
 output_ns = [0.0, 0.550]
 load_ff = 20
 
-# requests: the top takes 365 ps at most, in the outer copies; the minimum covers the
-# spine's link registers clocked 112 ps after the copy's mean at FF (u_pipe1, run r28)
+# requests: the top takes 365 ps at most, in the outer copies; the top's own hold repair
+# covers the flat hold delay of -112 ps in u_pipe1 (run r28), as it did in run r28
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-output_ns = [-0.125, 0.390]
+output_ns = [-0.035, 0.390]
 
 # responses: the top takes 418 ps in the outer copies, and a balanced top gives them back
 # the 68 ps by which its spine registers ran ahead of the partitions' in run r13
