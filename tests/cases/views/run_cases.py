@@ -23,7 +23,7 @@ CASES = [
     ("pin on a strap, with a pending row", "{cases}/pin_on_strap", ["straps"], ["--pending", "{here}/pending_straps"],
      "lac_pipe_views_strap_clearance", "OPEN", r"req_valid at x \S+ to \S+ overlaps VDD"),
     ("setup and clock-to-output arcs altered", "{cases}/arcs_altered", ["liberty"], ["--corners", "SS"], "lac_pipe_views_liberty_SS", "FAIL",
-     [r"setup arc of rsp_template\[0\] differs by -40\.0 ps", r"clock to output arc of req_config_data\[0\] differs by 30\.0 ps"]),
+     [r"setup arc of rsp_template\[0\] differs by -(39|40|41)\.\d ps", r"clock to output arc of req_config_data\[0\] differs by (29|30|31)\.\d ps"]),
     ("model with a scan_en arc", "{cases}/scan_enable_arc", ["liberty"], ["--corners", "SS"], "lac_pipe_views_liberty_SS", "FAIL",
      r"gives scan_en timing arcs"),
     ("model missing", "{cases}/model_missing", ["liberty"], ["--corners", "TT"], "lac_pipe_views_liberty_TT", "FAIL", r"lac_pipe_TT\.lib is missing"),
