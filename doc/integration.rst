@@ -3,184 +3,420 @@ Orache-LAC integration notes
 
 Orache-LAC is one L2TP access concentrator engine of the BNG ASIC. It is delivered as the hardened block ``orache_lac`` in ASAP7 at 1.125 GHz, with four copies of the pipe partition ``lac_pipe`` stacked north to south around a spine of top-level logic, and it runs on the single clock ``clk``. Ingress from the MAC cluster enters on the west edge, and egress toward the traffic manager leaves on the east edge. The behaviour at the ports is given in the Orache-LAC interface, and the structure, floorplan and budgets in the Orache-LAC plan.
 
-The design is not signed off. The top's full sign-off ends FAIL (run r13), and the partition's ends OPEN with its misses listed (layout of run r07). Every open item is given under Known misses and estimates.
+The latest routed pair is the partition of run r27 and the top of run r28, which was built on the views of r27's partition. Neither level is signed off. The partition's full sign-off (run r27) ends SIGNOFF FAIL on hold at ``rst_n`` alone, with one slew pin and its die-area goal open. The top's full sign-off (run r28) ends SIGNOFF FAIL with 2 DRC markers, the partition's verdict and its own die-area goal open. Flat timing of both levels together passes on this pair (run r28). Every open item is given under Known misses and estimates.
 
 Floorplan
 ---------
 
-.. image:: ../runs/r13_orache_lac_final.png
+.. image:: ../runs/r28_orache_lac_final.png
    :width: 160
-   :alt: orache_lac as routed in run r13, four partitions stacked north to south around the spine and its four template macros
+   :alt: orache_lac as routed in run r28, four partitions stacked north to south around the spine, whose four template macros stand in one row
 
-The routed top of run r13 is 224.64 x 572.40 um. The partition is one build of 213.84 x 110.16 um (run r07). It is drawn with the spine below it and placed four times, so that its south edge faces the spine in every placement. The spine lies between ``u_pipe1`` and ``u_pipe2``, and the channels between the blocks are 10 um wide, 12 um at most.
+The routed top of run r28 is 224.64 x 572.40 um. The partition is one build of 213.84 x 110.16 um with a core of 211.68 x 105.84 um (run r27). It is drawn with the spine below it and placed four times, so that its south edge faces the spine in every placement. The spine lies between ``u_pipe1`` and ``u_pipe2``, and the channels between the blocks are 10 um wide, against 12 um at most.
 
-===========  ==================  ===========  ========================================
-instance     place, north first  orientation  spine links
-===========  ==================  ===========  ========================================
-``u_pipe0``  1                   R0           outer, over ``u_pipe1`` on M6 and M7
-``u_pipe1``  2                   R0           inner, across one channel
-``u_pipe2``  4                   MX           inner, across one channel
-``u_pipe3``  5                   MX           outer, over ``u_pipe2`` on M6 and M7
-===========  ==================  ===========  ========================================
+.. list-table::
+   :header-rows: 1
 
-==============================================  =====  =====  =====
-partition pins                                  edge   count  layer
-==============================================  =====  =====  =====
-``rx_*``                                        west   266    M4
-``tx_*``                                        east   522    M4
-``req_*``, ``rsp_*``, ``clk``, ``rst_n``, scan  south  408    M5
-==============================================  =====  =====  =====
+   * - instance
+     - place, north first
+     - orientation
+     - spine links
+   * - ``u_pipe0``
+     - 1
+     - R0
+     - outer, over ``u_pipe1`` on M6 and M7
+   * - ``u_pipe1``
+     - 2
+     - R0
+     - inner, across one channel
+   * - ``u_pipe2``
+     - 4
+     - MX
+     - inner, across one channel
+   * - ``u_pipe3``
+     - 5
+     - MX
+     - outer, over ``u_pipe2`` on M6 and M7
 
-The partition uses M1 to M5 and has no obstruction above M5 and no feedthroughs. Its supply pins ``VDD`` and ``VSS`` are its M5 straps. The top's signals use M1 to M7, and M8 and M9 carry only the supply mesh.
+Pipes 0 and 1 lie north of the spine and pipes 2 and 3, mirrored, south of it.
 
-The specification's die area goals are 20,000 um2 for the partition and 120,000 um2 for the top. Neither is met yet, with 23,557 um2 (run r07) and 128,580 um2 (run r13). The partition also starts at 43% utilization against the specification's 53%. Outlines at 53% (a core of 176.04 x 103.68 um) were tried in run r14, and every one overflowed its global route. The best of them with the route stage's settings still overflowed 1,375 edges, so none was routed. The r07 outline is kept until a smaller one routes. The top narrows with the partition, so keep room for the present size.
+.. list-table::
+   :header-rows: 1
+
+   * - partition pins
+     - edge
+     - count
+     - layer
+   * - ``rx_*``
+     - west
+     - 266
+     - M4
+   * - ``tx_*``
+     - east
+     - 522
+     - M4
+   * - ``req_*``, ``rsp_*``, ``clk``, ``rst_n``, scan
+     - south
+     - 408
+     - M5
+
+The clock pin is in the middle of the south edge, and ``rst_n`` and the scan pins stand beside the requests. The flow now draws the clock pin one M5 track wide (24 nm). The 48 nm pin of run r27 is read as drawn M5 by the top's DRC, and it gave 2 markers of M5.W.3 at ``u_pipe1`` in run r28, because M5 may not be drawn at an even multiple of its minimum width. No build with the narrow pin is recorded yet.
+
+The partition uses M1 to M5 (no net above M5 in run r27) and has no obstruction above M5 and no feedthroughs. Its supply pins ``VDD`` and ``VSS`` are its M5 straps. The top's signals use M1 to M7, and M8 and M9 carry only the supply mesh (run r28).
+
+The specification's die area goals are 20,000 um2 for the partition and 120,000 um2 for the top. Neither is met, with 23,557 um2 (run r27) and 128,580 um2 (run r28). The partition also starts at 43% utilization against the specification's 53%, and it is 46.6% used once routed (run r27). Every outline at 53% (a core of 176.04 x 103.68 um) overflowed its global route in run r14, so the present outline is kept until a smaller one routes. The top narrows with the partition, so keep room for the present size.
 
 Ports
 -----
 
 Each pipe interface carries its pipe number after the prefix (``rx0_data``, ``tx3_valid``), and its pins are level with its partition.
 
-========================================  ==========================  ============  ===================
-ports                                     edge                        bits          budget in ``func``
-========================================  ==========================  ============  ===================
-``rx<p>_*`` (``rx<p>_control`` included)  west                        266 per pipe  360 ps input delay
-``tx<p>_*``                               east                        522 per pipe  445 ps output delay
-``clk``                                   west, level with the spine  1             888.9 ps period
-``rst_n``, ``scan_en``, ``scan_in``       west, level with the spine  1, 1, 40      360 ps input delay
-``scan_out``                              west, level with the spine  40            445 ps output delay
-========================================  ==========================  ============  ===================
+.. list-table::
+   :header-rows: 1
 
-The budgets count from the mean clock arrival at the spine's registers, and the written SDC of the top holds the driving cell and the loads that they assume. In scan shift the period is 10 ns with 4 ns input and output delays. Neither bus has backpressure. The MAC cluster must keep frame starts on one bus at least four cycles apart, and the traffic manager must accept every egress beat. ``rx<p>_control`` must be set only for frames from the control plane, because a configuration frame can rewrite templates, counters and session entries.
+   * - ports
+     - edge
+     - bits
+     - budget in ``func``
+   * - ``rx<p>_*`` (``rx<p>_control`` included)
+     - west
+     - 266 per pipe
+     - 360 ps input delay
+   * - ``tx<p>_*``
+     - east
+     - 522 per pipe
+     - 445 ps output delay
+   * - ``clk``
+     - west, level with the spine
+     - 1
+     - 888.9 ps period
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - west, level with the spine
+     - 1, 1, 40
+     - 360 ps input delay
+   * - ``scan_out``
+     - west, level with the spine
+     - 40
+     - 445 ps output delay
 
-Hand-off views
---------------
-
-``make views`` writes the views of both levels from their routed databases, ``build/lac_pipe/6_final.odb`` and ``build/orache_lac/6_final.odb`` (``PIPE_DB`` selects another partition database). The latest routed pair is the partition of run r07 and the top of run r13, which was built on it.
-
-============================================  ==================================================
-file under ``build/views/``                   contents
-============================================  ==================================================
-``lac_pipe/lac_pipe.lef``                     abstract with the signal pins, ``VDD`` and ``VSS`` as M5 straps, M1 to M4 obstructed over the whole partition and M5 everywhere but on the straps
-``lac_pipe/lac_pipe_<corner>.lib``            functional timing model at SS, TT and FF, timed from the routed partition's SPEF, one corner per session, without port driver or derates
-``lac_pipe/lac_pipe_insertion_<corner>.txt``  the partition's mean register clock arrival at that corner, written with the model
-``<level>/<level>.v``                         netlist as the layout holds it, fill and tap cells included
-``<level>/<level>.gds``                       streamed layout, the top's with the partition merged in
-``<level>/<level>_<mode>.sdc``                constraints of ``func`` and ``shift``, with the budgets resolved on the routed clock tree
-``<level>/<level>_<corner>.spef``             routed parasitics for SS, TT and FF
-============================================  ==================================================
-
-The kit has one extraction rules file with a single corner, so the SS, TT and FF SPEF of a level hold the same parasitics. The model's arcs carry no derate, so you must apply the OCV derates when you time with it. The written SDC needs none of the project's SDC helpers. No LEF abstract or Liberty model of ``orache_lac`` itself is written yet, so the block is placed from its GDS and timed flat from its netlist, SPEF and SDC.
-
-``make check-views`` reads the views back. It checks that every view exists and that each SPEF names its design, that the abstract's pins match the partition netlist's ports in name, direction and width, that every port of both levels has a budget in both modes, and that no south-edge M5 pin comes within one spacing of a supply strap. It also times the model's port arcs at each corner against the routed partition, and checks that each GDS holds a cell for every master of its netlist, where only the ``fake*`` macros may be empty. An item that fails is reported open, not failed, while the sign-off pending list gives its reason. ``make check-views-fails`` derives bad views from the good ones and must see each of them rejected. No run record yet holds a result of either target. ``make pictures`` draws both routed levels into ``build/pictures/``.
+The budgets count from the mean clock arrival at the spine's registers. They assume a BUFx4_ASAP7_75t_R driving every input, 10 fF on every output and 20 fF on ``tx<p>_*``. In scan shift the period is 10 ns with 4 ns input and output delays. Neither bus has backpressure. The MAC cluster must keep frame starts on one bus at least four cycles apart, and the traffic manager must accept every egress beat. ``rx<p>_control`` must be set only for frames from the control plane, because a configuration frame can rewrite templates, counters and session entries.
 
 Port budgets
 ------------
 
-The partition is closed alone against external delays at its ports, counted from the mean clock arrival at its own registers. The budgets were first split by rule. The ``rx_*`` and ``tx_*`` budgets were the top's 360 and 445 ps plus 20 ps for the top's port buffer and wire. Each end of a spine link got 150 ps inside the partition, which left 711.9 ps outside, and every minimum was 0. Run r07 built the partition under these budgets.
+The partition is closed alone against external delays at its ports, counted from the mean clock arrival at its own registers. The budgets were first split by rule and then set from flat timing (the Orache-LAC plan, Timing budgets). Each maximum is the worst copy's flat figure at SS plus 20 ps, rounded up to 5 ps. Each minimum on an input or a request is -35 ps, which covers the top's clock spread at a copy's clock pin at FF (24 ps in run r13) and 10 ps of hold margin, unless the flat path needs another. Run r27 built the partition under the budgets set from run r13, and two of them were set again from the flat timing of run r28.
 
-They were then set once from the flat timing of run r13, as the worst copy's figure at SS plus 20 ps and rounded up to 5 ps, with a minimum of -35 ps that covers the top's clock spread at a copy's clock pin at FF (derivation in the Orache-LAC plan, Timing budgets). The ``rsp_*`` and ``rst_n`` budgets also give back the 68 ps by which the spine registers ran ahead in run r13, so they hold only for a top balanced to the partition's true insertion delay (see Clock). ``scan_out*`` keeps its first budget, because its flat paths had 31 ps or more of slack in every copy, and its negative margin in the tables below fails no path. The partition has not yet been closed under the final budgets.
+.. list-table::
+   :header-rows: 1
 
-The next section is generated by ``make budget-report`` (``scripts/budget_report.py``) from the flat timing of run r13, and is not edited by hand.
+   * - ports
+     - budget (ps)
+     - set from
+   * - ``rx_*``
+     - -35 to 480
+     - run r28, 457 ps in ``u_pipe3`` (450 before)
+   * - ``tx_*``
+     - 0 to 550
+     - run r13, 529 ps in ``u_pipe1``
+   * - ``req_*``
+     - -35 to 390
+     - run r13, 365 ps in ``u_pipe3``
+   * - ``rsp_*``
+     - -35 to 510
+     - run r13, 418 ps in ``u_pipe3`` plus the 68 ps by which its spine registers ran ahead of the partitions'
+   * - ``rst_n``
+     - 95 to 590
+     - runs r13 and r28, as below (-35 to 625 before)
+   * - ``scan_in*``, ``scan_en``
+     - -35 to 540
+     - run r13, 516 ps in ``u_pipe0``
+   * - ``scan_out*``
+     - 0 to 465
+     - the first budget, kept
+
+The requests' flat hold delay came to -112 ps in ``u_pipe1`` (run r28), because the spine registers that capture them are clocked after that copy's registers at FF. Their minimum stays at -35 ps, because the top's hold repair times the partition's model and closes the rest on its own side. A minimum of -125 ps was tried in run r30 and dropped, because its hold cells crowded the partition's south band. ``scan_out*`` keeps its first maximum, because its flat slack is 18 ps or more (run r28) and the larger figure would leave the partition's chain ends about 26 ps short.
+
+``rst_n`` got a minimum of its own. In the sign-off of run r27 its hold missed by 6.2 ps at FF with the -35 ps minimum, while its setup had only 7.0 ps to spare at SS, and every delay that can be added inside the partition costs more at SS than it gains at FF. The -35 ps rule counts only the clock spread at the clock pin, but the top's reset register reaches each copy over a long wire and a port buffer. The minimum is therefore the flat hold delay of ``rst_n`` less 10 ps, 95 ps from the 105 ps of run r13 (156 ps in run r28). The maximum is the flat delay of 568 ps in ``u_pipe1`` (run r28) plus 20 ps, 590 ps. The partition is being rebuilt under these budgets (run r32), and the rebuild's results are not yet recorded.
+
+Flat timing of run r28 reads both sign-offs' netlists and parasitics, with r27's partition in all four copies, at SS for setup and FF for hold. It passes, with a worst setup slack of +12.5 ps (the top's Ns loop) and a worst hold slack of +1.4 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports is below, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - setup at SS, inputs
+     - setup at SS, outputs
+     - hold at FF, inputs
+     - hold at FF, outputs
+   * - ``u_pipe0``
+     - 54.8 (``rx_sop``)
+     - 18.4 (``scan_out``)
+     - 16.9 (``rx_sop``)
+     - 24.5 (``req_tunnel``)
+   * - ``u_pipe1``
+     - 32.4 (``rx_sop``)
+     - 56.9 (``scan_out``)
+     - 28.3 (``rx_sop``)
+     - 5.4 (``req_config_data``)
+   * - ``u_pipe2``
+     - 28.4 (``rx_sop``)
+     - 63.0 (``scan_out``)
+     - 30.2 (``rx_sop``)
+     - 9.2 (``req_config_data``)
+   * - ``u_pipe3``
+     - 21.6 (``rx_sop``)
+     - 31.8 (``scan_out``)
+     - 38.8 (``rx_sop``)
+     - 2.4 (``req_tunnel``)
+
+``rst_n`` itself has 60 ps or more of flat setup slack and 198 ps or more of hold slack in every copy (run r28).
+
+The next section is generated by ``make budget-report`` (``scripts/budget_report.py``) from the flat timing of run r13, and is not edited by hand. It has not been generated again from run r28, so its final budgets of ``rx_*``, ``req_*`` and ``rst_n`` are those before the change above.
 
 .. include:: budget_table.rst
 
 Clock
 -----
 
-Drive ``clk`` with the chip's 1.125 GHz clock. Inside the block one root buffer beside the clock port drives the spine's register tree. A second buffer drives a buffered feed to the four partition clock pins, and the nearer pins get delay stages until all four see the latest arrival. Delay stages at the root then bring the spine's mean register arrival to that of the partitions' registers, which is the pins' arrival plus the partition's own insertion delay. The top's port budgets count from the spine's mean arrival, so that is the insertion delay to which you balance the block in your tree. Each copy's arrival at both corners is in the last table of the section above.
+Drive ``clk`` with the chip's 1.125 GHz clock. Inside the block one root buffer beside the clock port drives the spine's register tree. A second buffer drives a buffered feed to the four partition clock pins, and the nearer pins get delay stages until all four see the latest arrival. Delay stages at the root then bring the spine's mean register arrival to that of the partitions' registers, which is the pins' arrival plus the insertion delay in the partition's views. The top's port budgets count from the spine's mean arrival, so that is the insertion delay to which you balance the block in your tree.
 
-=====================================================  ============  ============  ========
-figure                                                 SS            FF            run
-=====================================================  ============  ============  ========
-``lac_pipe`` mean register arrival, from its SPEF      236 ps        not recorded  r14
-``lac_pipe`` latency with the sign-off's port driver   263 ps        not recorded  r07, r14
-``orache_lac`` mean register arrival from ``clk``      484 ps        table above   r13
-``orache_lac`` port skew (limit 44 ps)                 77 ps         not recorded  r13
-spine registers ahead of the partitions' registers     68 to 82 ps   45 to 57 ps   r13
-outer channels' link registers after the spine mean    about 115 ps  not recorded  r10
-=====================================================  ============  ============  ========
+.. list-table::
+   :header-rows: 1
 
-The partition's sign-off of run r07 also reports 63 ps of skew and 48 ps of clock slew, and its record does not name the corner.
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``orache_lac`` mean register arrival from ``clk``
+     - 632.5
+     - 474.3
+     - 382.5
+     - r28, sign-off
+   * - ``orache_lac`` port skew (limit 44.4)
+     - 41.8
+     - 35.7
+     - 32.1
+     - r28, sign-off
+   * - ``lac_pipe`` mean register arrival, alone
+     - 290.6
+     - 219.4
+     - 179.4
+     - r27, sign-off
+   * - ``lac_pipe`` insertion delay in its views
+     - 265.0
+     - 204.0
+     - 169.0
+     - r27 views
+   * - ``lac_pipe`` port skew (limit 44.4)
+     - 26.7
+     - 25.6
+     - 25.1
+     - r27, sign-off
+   * - partition clock pins, late arrival
+     - 350.9 to 387.1
+     - not measured
+     - 202.7 to 224.6
+     - r28, flat
+   * - clock spread, late less early, at a copy's clock pin
+     - 41.5 to 44.6
+     - not measured
+     - 23.3 to 25.3
+     - r28, flat
+   * - partitions' mean register arrival
+     - 598.3 to 632.9
+     - not measured
+     - 360.5 to 381.4
+     - r28, flat
+   * - spine's mean after a partition's mean
+     - -0.4 to 34.2
+     - not measured
+     - 1.1 to 22.0
+     - r28, flat
 
-The top of run r13 was balanced to wrong figures. Its timing model stage had measured the partition's insertion on the extractor's parasitics in place, 145.0 ps at SS and 86.7 ps at FF (run r10), while the same parasitics read back from SPEF, as sign-off and flat timing read them, give 236 ps at SS (run r14). The spine registers therefore ran ahead of the partitions' registers, and the inner copies' responses missed hold by up to 50 ps at FF. The stage now reads its own SPEF back before it measures, but the top has not been rebuilt since, so the insertion delay that it will balance to at each corner is not yet in a run record.
+Sign-off also gives a tree skew of 128 ps for the top (run r28) and 103 ps for the partition (run r27), without naming the corner, and a clock slew at TT of 41.8 ps and 17.3 ps against 60 ps. The insertion delay in the views is taken without the port driver and the OCV derates of the partition's constraints, which the partition's sign-off applies. In flat timing ``u_pipe0`` is the latest copy and ``u_pipe3`` the earliest, with 36.2 ps between their clock pins at SS, so the spine's registers run up to 34.2 ps after ``u_pipe3``'s. The spread at ``u_pipe0``'s clock pin at FF, 25.3 ps, is 1.3 ps over the 24 ps that the -35 ps minimum allows for, and that copy's inputs still hold by 16.9 ps.
 
 Reset
 -----
 
 ``rst_n`` is active low and synchronous to ``clk``. It passes through one register stage in the top and one in each partition, and the block has no synchronizer, so you must drive ``rst_n`` from a register on ``clk``.
 
-======================================  ==========================================================
-rule (the Orache-LAC interface, Reset)  value
-======================================  ==========================================================
-minimum length of ``rst_n`` low         260 cycles
-``rst_n`` high before the first reset   3 cycles after the clock starts
-first ingress beat accepted             cycle R + 2, where R is the first cycle with ``rst_n`` high
-egress outputs low                      from the fourth cycle with ``rst_n`` low until a frame received after reset leaves
-======================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - rule (the Orache-LAC interface, Reset)
+     - value
+   * - minimum length of ``rst_n`` low
+     - 260 cycles
+   * - ``rst_n`` high before the first reset
+     - 3 cycles after the clock starts
+   * - first ingress beat accepted
+     - cycle R + 2, where R is the first cycle with ``rst_n`` high
+   * - egress outputs low
+     - from the fourth cycle with ``rst_n`` low until a frame received after reset leaves
 
 The length is set by the walk that clears the 256 sets of each session table while ``rst_n`` is low, plus the two register stages, with 2 cycles of margin. A reset also sets every Ns counter to 0 and discards every frame in flight. Templates keep their contents, which are unknown after power-up, so the control plane must write a tunnel's template before any session names it.
 
 Scan
 ----
 
-=============  ======  ============================================
-level          chains  ``scan_in`` and ``scan_out`` bits at the top
-=============  ======  ============================================
-``u_pipe<p>``  8       8p to 8p + 7
-spine          8       32 to 39
-=============  ======  ============================================
+.. list-table::
+   :header-rows: 1
 
-That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so apply a reset after a shift before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition's 8 chains hold 639 or 640 flops each (run r07), and ``make scan-sim`` passed all 48 chains of the routed partition and the routed top (run r13).
+   * - level
+     - chains
+     - ``scan_in`` and ``scan_out`` bits at the top
+   * - ``u_pipe<p>``
+     - 8
+     - 8p to 8p + 7
+   * - spine
+     - 8
+     - 32 to 39
+
+That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so apply a reset after a shift before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r27). ``make scan-sim`` passed all 48 chains of the routed partition of run r27 and the routed top of run r28 in 4.2 minutes.
 
 Spine links
 -----------
 
-Each partition sends 105 bits to the spine and receives 284 on its south edge. The spine holds the input register of each request link and two output stages of each response link, and some of these are placed in the channels. The partition's request register loads in cycle 7 of a frame and its response register in cycle 13, so the round trip is 6 cycles for every pipe, against the 8 that the specification allows. If the outer links miss timing, both output stages can move into the channels as relay registers. The round trip then stays at 6 cycles and the partition does not change, and a channel can grow from 10 to 12 um to hold them. Adding a stage instead would move the partition's response register, which needs a new partition build.
+Each partition sends 105 bits to the spine and receives 284 on its south edge. The spine holds the input register of each request link and two output stages of each response link. The partition's request register loads in cycle 7 of a frame and its response register in cycle 13, so the round trip is 6 cycles for every pipe, against the 8 that the specification allows.
+
+Placement puts some spine registers outside the band between the inner partitions (110 north and 183 south of it in run r28). They are fed from a clock trunk of their own along the west strip and the outer channels, and at the tree stage of run r28 they came -15.8 to +8.8 ps from the spine's mean at SS and -14.1 to +7.4 ps at FF. No stage has been added to any link. If the outer links miss timing, both output stages can be held in the channels as relay registers. The round trip then stays at 6 cycles and the partition does not change, and a channel can grow from 10 to 12 um to hold them. Adding a stage instead would move the partition's response register, which needs a new partition build. In the flat timing of run r28 the outer copies' ``rsp_*`` inputs have 98 ps or more of setup slack, so this build needs no relay.
 
 Supplies
 --------
 
-Each rail is fed by flip-chip bumps on a 50 um pitch, about 44 per rail, on the top's M9, and each bump feeds the grid over its 16 um pad shape. The bump positions for IR analysis are written from the top's database by ``scripts/bump_map.py``. M8 and M9 form the top mesh, and via stacks through M6 and M7 bring the supply down to the spine's grid and to the partitions' M5 straps, 5.4 um apart, which are the partition's supply pins. Drop in the package and at the bumps comes on top of the figures below.
+Each rail is fed by flip-chip bumps on the top's M9 on a 50 um pitch (about 44 per rail in the Orache-LAC plan, Power), with both rails on the same rows. Each bump feeds the grid over its 16 um pad shape, and ``scripts/bump_map.py`` writes the bump positions from the top's database. The sign-off of run r28 fed ``VDD`` at 1,248 points and ``VSS`` at 1,056 points under the pads.
 
-The specification's static drop limit of 3% per rail is shared between the levels because their drops add, with 2.5% for the top grid and 0.5% inside the partition. The analysis uses estimated macro powers of 3.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeregfile_64x64`` and 4 mW per ``fakeram7_64x256``, 96 mW in all.
+M9 straps (2 um wide on a 6 um pitch) and M8 straps (0.64 um on a 3.28 um pitch) form the top mesh. Via stacks through M6 and M7, with at most eight rows of cuts, bring the supply down to the spine's M5 straps and M1 and M2 rails, and to the partitions' M5 straps, where every strap gets a stack of each rail every 3.28 um. The partition's straps are pairs of 0.12 um straps on a 5.4 um pitch, with extra pairs in the macro pin channels and over the narrow macros, and they are its supply pins (61 shapes per rail in run r27). The top's M5 straps in the channels lie on the partition's strap tracks.
 
-==============  ====  =====  ========  ============
-level           rail  share  measured  run
-==============  ====  =====  ========  ============
-``lac_pipe``    VDD   0.5%   1.07%     r07
-``lac_pipe``    VSS   0.5%   0.93%     r07
-``orache_lac``  VDD   2.5%   4.61%     r13
-``orache_lac``  VSS   2.5%   5.44%     r13
-both added      VDD   3%     5.67%     r13 with r07
-both added      VSS   3%     6.37%     r13 with r07
-==============  ====  =====  ========  ============
+The specification's static drop limit of 3% per rail is shared between the levels because their drops add, with 2.5% for the top grid and 0.5% inside the partition. The analysis takes ideal supplies at the bump points, so drop in the package and at the bumps comes on top of the figures below. It uses estimated macro powers of 3.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeregfile_64x64`` and 4 mW per ``fakeram7_64x256``, 96 mW in all.
 
-The partition's worst drop is over delay-line register file 3, where its M5 straps are the only feed, and the top's is over ``u_pipe0`` and ``u_pipe3``, farthest from the spine's grid. The grids of both levels have since been redrawn in the flow, with more M5 straps over the partition's register files and in its pin channels and a redrawn top mesh with bumps on shared rows. Neither has been measured on a routed layout. The partition's extra straps end one row below their macros, so the top feeds them only from above.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rail
+     - share
+     - measured
+     - worst at
+     - run
+   * - ``lac_pipe``
+     - VDD
+     - 0.5%
+     - 0.43% (2.99 mV)
+     - ``clkbuf_macro_2_2`` (18.9, 105.6)
+     - r27
+   * - ``lac_pipe``
+     - VSS
+     - 0.5%
+     - 0.43% (2.99 mV)
+     - ``clkbuf_feed_2_tap`` (108.1, 21.6)
+     - r27
+   * - ``orache_lac``
+     - VDD
+     - 2.5%
+     - 1.88% (13.1 mV)
+     - over ``u_pipe1`` (91.5, 404.2)
+     - r28
+   * - ``orache_lac``
+     - VSS
+     - 2.5%
+     - 1.60% (11.2 mV)
+     - over ``u_pipe1`` (91.3, 404.2)
+     - r28
+   * - both added
+     - VDD
+     - 3%
+     - 2.3%
+     - sum of the two worst figures
+     - r28 with r27
+   * - both added
+     - VSS
+     - 3%
+     - 2.0%
+     - sum of the two worst figures
+     - r28 with r27
+
+The sums add each level's worst drop, as the project's target check does (``make check-targets`` on runs r27 and r28: 2.303% VDD and 2.027% VSS, both passed).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels under ``build/views/`` from their routed databases, ``build/lac_pipe/6_final.odb`` and ``build/orache_lac/6_final.odb`` (``PIPE_DB`` selects another partition database). The views of both levels were written from copies of runs r27 and r28. The partition's views of r27 carry the 48 nm clock pin, so they must be written again from the partition's next build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file under ``build/views/``
+     - contents
+   * - ``lac_pipe/lac_pipe.lef``
+     - abstract with the signal pins, ``VDD`` and ``VSS`` as M5 straps, M1 to M4 obstructed over the whole partition and M5 everywhere but on the straps
+   * - ``lac_pipe/lac_pipe_<corner>.lib``
+     - functional timing model at SS, TT and FF, timed from the routed partition's SPEF, one corner per session, without port driver or derates
+   * - ``lac_pipe/lac_pipe_insertion_<corner>.txt``
+     - the partition's mean register clock arrival at that corner, written with the model
+   * - ``<level>/<level>.v``
+     - netlist as the layout holds it, fill and tap cells included
+   * - ``<level>/<level>.gds``
+     - streamed layout, the top's with the partition merged in
+   * - ``<level>/<level>_<mode>.sdc``
+     - constraints of ``func`` and ``shift``, with the budgets resolved on the routed clock tree
+   * - ``<level>/<level>_<corner>.spef``
+     - routed parasitics for SS, TT and FF
+
+The kit has one extraction rules file with a single corner, so the SS, TT and FF SPEF of a level hold the same parasitics. The model's arcs carry no derate, so you must apply the OCV derates when you time with it. The written SDC needs none of the project's SDC helpers. No LEF abstract or Liberty model of ``orache_lac`` itself is written, so the block is placed from its GDS and timed flat from its netlist, SPEF and SDC.
+
+``make check-views`` reads the views back. It checks that every view exists and that each SPEF names its design, that the abstract's pins match the partition netlist's ports in name, direction and width, that every port of both levels has a budget in both modes, and that no south-edge M5 pin comes within one spacing of a supply strap. It also times the model's port arcs at each corner against the routed partition, and checks that each GDS holds a cell for every master of its netlist, where only the ``fake*`` macros may be empty. An item that fails is reported open, not failed, while the sign-off pending list gives its reason. ``make check-views-fails`` derives bad views from the good ones and must see each of them rejected. Both ran on views written from copies of runs r27 and r28 (record r28_handoff_views). ``make check-views`` passed all 13 items once the check timed the partition from its SPEF view and the model was written without the SDC's port loads, and ``make check-views-fails`` rejected all 16 bad views as expected. The top of run r28 was built on the earlier models, whose clock-to-output arcs were up to 66 ps slow at SS. ``make pictures`` draws both routed levels into ``build/pictures/``.
 
 Known misses and estimates
 --------------------------
 
-The kit's SRAM Liberty views are typical-only, so sign-off derates them by 10%, and every timing figure that rests on them, which is every figure here, is an estimate. The macro powers for IR come from abstract models and are estimates too. The kit's ``fakeram_256x128``, ``fakeregfile_64x64`` and ``fakeram7_64x256`` have no layout, so the GDS holds them as empty cells, and the project simulates them with behavioural models of its own. You must replace them with real memories of the same size and pin positions, then extract and time again.
+The kit's SRAM Liberty views are typical-only, so sign-off derates them by 10%, and every timing figure that rests on them, which is every figure here, is an estimate. The macro powers for IR come from abstract models and are estimates too. The kit's ``fakeram_256x128``, ``fakeregfile_64x64`` and ``fakeram7_64x256`` have no layout, so the GDS holds them as empty cells, and sign-off's DRC takes them as their LEF pins. The project simulates them with behavioural models of its own. You must replace them with real memories of the same size and pin positions, then extract and time again.
 
 The misses below stand in the sign-off pending list.
 
-===============  ==============  ==================================================================  ===============================  ========
-class            level           figure                                                              limit                            run
-===============  ==============  ==================================================================  ===============================  ========
-utilization      ``lac_pipe``    43% at the start                                                    53%                              r07, r14
-die area         ``lac_pipe``    23,557 um2                                                          20,000 um2                       r07
-die area         ``orache_lac``  128,580 um2                                                         120,000 um2                      r13
-setup at SS      ``lac_pipe``    -18.7 ps at ``req_config_data``, -10.8 ps from ``rsp_template``     0                                r07, r12
-hold at FF       ``lac_pipe``    -3.0 ps from ``rsp_template``, 33 endpoints                         0                                r07, r12
-slew at SS       ``lac_pipe``    11 pins over, worst 351 ps                                          320 ps                           r07
-IR drop          both            as in Supplies                                                      3% added                         r07, r13
-setup at SS      ``orache_lac``  -13.1 ps in the Ns loop, 9 endpoints                                0                                r13
-hold at FF       ``orache_lac``  -13.3 ps, 89 endpoints, worst from ``scan_in[32]``                  0                                r13
-flat timing      both            setup -13 ps in the Ns loop, hold -50 ps at the inner ``rsp_*``     0                                r13
-slew             ``orache_lac``  84 pins over at SS, worst 474 ps, and 8 at TT and 7 at FF           320 ps                           r13
-clock port skew  ``orache_lac``  77 ps at SS                                                         44 ps                            r13
-routing, LVS     ``orache_lac``  7 shorts and 3 spacing faults at the link edges, 1 short on M6      none                             r13
-DRC              ``orache_lac``  902 of M6.W.2 in the spine's grid, 4 of M5.AUX.3, 2 of M5.W.3       no error beyond a stock block's  r13
-===============  ==============  ==================================================================  ===============================  ========
+.. list-table::
+   :header-rows: 1
 
-A post-route ECO of the partition repaired its setup and slew on extracted wires, but its incremental detailed route did not converge (run r12), and its hold miss needs the capture flops' clock moved in the partition's tree. The top's routing faults lie where its wires reach partition pins beside the partition's M5 straps, and its M6 faults where the via stacks land. The two ``scan_out`` nets of the r13 database whose names clashed with the ports were renamed by a script run by hand. A rebuild renames them at placement but has not been run. The final budgets, the new grids and the south-edge pins kept off the strap tracks are in the flow. The partition was rebuilt with them to a detailed route in run r16, and the top only to placement in run r17, so none of them has yet been measured by a sign-off of either level. The SRAM clocks still come out up to 15 ps after their registers rather than 50 ps ahead, because the early branches that were tried in runs r15 and r16 made the tree late once routed, and the spine's link registers in the outer channels are still clocked late, because a fence that holds them between the inner partitions failed legalization in run r17.
+   * - class
+     - level
+     - figure
+     - limit
+     - run
+   * - hold at FF
+     - ``lac_pipe``
+     - -6.2 ps at ``rst_n``, 1 of 11,093 endpoints, under the old budget
+     - 0
+     - r27
+   * - slew at SS
+     - ``lac_pipe``
+     - 1 pin over, 323.2 ps at ``_20820_/A``
+     - 320 ps
+     - r27
+   * - die area
+     - ``lac_pipe``
+     - 23,557 um2
+     - 20,000 um2
+     - r27
+   * - utilization
+     - ``lac_pipe``
+     - 43% at the start
+     - 53%
+     - r07 outline, r14
+   * - DRC
+     - ``orache_lac``
+     - 2 of M5.W.3 at ``u_pipe1``'s clock pin, (113.44, 339.60) and (113.44, 339.79)
+     - no error beyond a stock block's
+     - r28
+   * - levels
+     - ``orache_lac``
+     - the partition is not signed off
+     - every level signed off
+     - r28
+   * - die area
+     - ``orache_lac``
+     - 128,580 um2
+     - 120,000 um2
+     - r28
+
+Setup, hold, slew, routing, LVS, IR drop and port skew of the top pass (run r28), and the partition passes every check but those above (run r27). The new ``rst_n`` budget and the narrow clock pin are in the flow, but the partition's rebuild has no recorded result yet, and the top has not been built on it. The DRC deck ran on a sample of windows, 53 of 264 in the partition (run r27) and 267 of 1,334 at the top (run r28). Inside the partition the SRAM and register file clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps at FF (run r27), against the plan's 50 ps, and the template write bus does not yet get its hold cells once before it fans out to the four copies. The scan shift simulation and the target check pass on runs r27 and r28, with the starting utilization left open.
