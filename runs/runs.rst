@@ -336,3 +336,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none
      - 0 markers in 28 passes (45 min); 0 after the ECO's route (11 passes)
      - 16 slew pins after the ECO, worst 671 ps; not kept
+   * - r33
+     - ``lac_pipe``
+     - 09d51dd, ``make signoff`` from an empty build folder
+     - full sign-off (SIGNOFF FAIL: clock slew; hold, slew and die area open)
+     - +8.8 (sign-off, SS)
+     - 0.00
+     - -2.7 ps at FF in ``func`` (2 endpoints, ``scan_in[3]``), -26.8 ps in ``shift`` (``rst_n``); 1,391 hold cells after the tree
+     - none (global route, 11 extra passes)
+     - 0 markers in 31 passes, 0 after the ECO's route (23 passes); DRC passes (53 of 264 windows)
+     - 23,557 um2 die, 46.6% used; 11 slew pins, worst 663 ps; clock slew 140 ps at TT on 7 pins
