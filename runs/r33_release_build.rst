@@ -47,7 +47,7 @@ The partition
      - 77.6 min
      - 47.5 min
 
-The full sign-off ends ``SIGNOFF FAIL lac_pipe (not signed off): 24 passed; failed: clocks; open: slack, electrical, goals``. LVS, DRC (53 of 264 windows), routing, IR drop (0.43% on each rail against 0.5%), port skew (26.8 ps against 44.4 ps), equivalence, the gate-level simulation, the bench, coverage (100% of lines and branches) and mutants (90% of all, 95% of control) pass. Setup is +8.8 ps at SS. The lines that fail:
+The full sign-off ends ``SIGNOFF FAIL lac_pipe (not signed off): 24 passed; failed: clocks; open: slack, electrical, goals``. LVS, DRC (53 of 264 windows), routing, IR drop (0.43% VDD and 0.35% VSS against 0.5%), port skew (26.8 ps against 44.4 ps), equivalence, the gate-level simulation, the bench, coverage (100% of lines and branches) and mutants (90% of all, 95% of control) pass. Setup is +8.8 ps at SS. The lines that fail:
 
 ::
 
@@ -63,3 +63,79 @@ Each miss was traced on the sign-off's own database and parasitics:
 - Slew. All 11 pins are the ends of nets from the placement buffers at the west column's south end (x about 46 um) to inverters in the east column (x about 152 um). The ECO's fresh global route sent them round the south band: ``net3351`` was 154.6 um after the detailed route and 262.9 um after the ECO's route (span 118 um), ``net3494`` 123.6 and 261.1 um, ``net3492`` 131.0 and 257.6 um, most of it on M2 and M3. Their drivers are already SLVT BUFx3 cells. This is the class of run r30 (280 um, 671 ps), which a wire length limit before the route (r29) and a slew repair on the ECO's global route (r30) did not close.
 - Hold in ``func``. ``scan_in[3]`` drives the first flop of its chain, a bit of the response register, over a 16 fF wire from its port buffer. That register's clock comes through the response clock gate and its two delay stages, 13.3 ps after the mean at FF. The ECO repaired hold before its route (+0.1 ps estimated), and its route took 2.7 ps back. No hold repair follows the ECO's route.
 - Hold in ``shift``. The shift constraints give every input a minimum of 0 ps, while the functional constraints give ``rst_n`` a minimum of 95 ps from flat timing. The ECO repairs hold in ``func`` only, so ``rst_n`` got no hold cell, and in ``shift`` its path from the port buffer to ``reset_n`` misses by 26.8 ps. In r27, with a ``func`` minimum of -35 ps, the hold cells on this path served both modes. The top's reset register reaches the partition over the same wire in both modes, so the shift constraints must give ``rst_n`` the same minimum.
+
+Follow-up on the partition's misses
+-----------------------------------
+
+These ran in scratch folders beside the top's build, on copies of r33's databases, with 6 threads.
+
+- Tree stage. ``flow/clock.tcl`` now moves each register that a macro cuts off from its leaf buffer (both L-shaped routes between them cross a macro) to the nearest leaf of the same clock root within 40 um that it reaches directly. Run on r33's ``3_place.odb``, it moved 10 registers right after the tree builder, and on the finished tree database no register is cut off from its leaf (the same check found exactly the seven registers above on r33's tree database). The tree stage then gave 1,392 hold cells (r33: 1,391) and registers from 254.2 to 305.9 ps (r33: 300.9 ps), and the global route had no overflow, with setup -25.5 ps and hold -39.1 ps (r33: -19.7 and -33.9 ps), which the ECO repairs. It has not been routed.
+- Shift constraints. ``rst_n`` keeps its functional minimum of 95 ps in ``shift``, because the top's reset register reaches it over the same wire in both modes. ``signoff run signoff/lac_pipe.toml --only slack`` on r33's database with that change gives hold in ``shift`` of +2.6 ps at FF (+6.9 ps at SS), where it was -26.8 ps, and leaves ``func`` as it was (-2.7 ps at ``scan_in[3]``).
+- A second ECO round on r33's ``5_eco.odb`` with ``ECO_ROUTE=changed`` (the ECO as committed, its routed wires kept). Its first try stopped at legalization (DPL-0033), because ``repair_design`` had resized two fixed channel mouth buffers, ``mouth_380`` and ``mouth_384``, onto their fixed neighbours. With the fixed cells given back their masters after the repairs, it added or resized 95 cells, 2 of them hold buffers, estimated setup +5.4 ps and hold +0.3 ps, and left 9 of the 11 slew pins, because repair estimates those nets from placement, where they are 118 um long and within the limit. It then routed 2,563 nets among 23,497 kept wires, 95 changed cells and the nets of their neighbours, and stalled: 6308 1291 969 646 528 508 483 markers in 7 passes, when it was stopped. A route among kept wires of that size does not converge in the partition, as in runs r18, r20 and r24. The change to the ECO was not committed.
+
+The top
+-------
+
+.. image:: r33_orache_lac_final.png
+   :width: 450
+   :alt: orache_lac as routed in run r33, the four partitions with their contents coloured by unit, the spine between u_pipe1 and u_pipe2 with its four template macros in one row and the Ns counter file between the pairs
+
+The top was built on r33's partition views, which ``make`` wrote from the partition's final database, one corner per session and without the port loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r33
+     - r28
+   * - placement
+     - +7.1 ps, 104,637 um2 with the partitions, 82%
+     - 
+   * - clock tree
+     - 2,249 hold cells; partition insertion 261.8 ps at SS, 166.7 ps at FF; outer registers -13.5 to +15.5 ps from the mean at SS
+     - 
+   * - global route
+     - no overflow, setup +0.6 ps, hold +5.3 ps
+     - 
+   * - detailed route
+     - 0 markers in 6 passes (9689 2138 1774 138 1 0), 55 min
+     - 0 markers in 10 passes, 1 h 01 min
+   * - ECO, before repair (extracted)
+     - setup -58.2 ps (TNS -1,403 ps), hold -12.7 ps (10 endpoints), 9 slew pins
+     - 
+   * - ECO, after its threshold swap and repairs (estimated)
+     - setup +11.4 ps, hold +10.0 ps, no slew pin, 484 SLVT cells (1.6%)
+     - 
+   * - ECO route of 8,215 changed nets among 26,929 kept wires
+     - 0 markers in 7 passes (12003 1170 768 46 2 2 0)
+     - 0 markers in 7 passes
+   * - ECO, after its route (extracted)
+     - setup +16.9 ps, hold +6.4 ps, no slew pin; 60.0 min for the stage
+     - setup -1.5 ps, hold +1.4 ps; 63.9 min
+
+The full sign-off (``make signoff-top``, folder ``build/signoff/orache_lac``) ends ``SIGNOFF FAIL orache_lac (not signed off): 26 passed; failed: drc, clocks; open: levels, goals``. Setup (+16.9 ps at SS) and hold (+6.4 ps at FF) pass in both modes, and so do slew, routing, LVS, IR drop (1.60% VSS and 1.88% VDD against 2.5%), the bench, coverage and mutants (28 of 30). The lines that fail:
+
+::
+
+   FAIL  clocks   port_skew/func/SS/clk: 0.047687 ns (at most 0.044445), u_spine.config_data[0]$_DFF_P_/CLK at 0.5863, mean 0.634; 1 of 17 port registers over
+   FAIL  drc      pending/*: nothing fails under the pending row orache_lac:drc:*: remove the row
+   OPEN  levels   lac_pipe: build/signoff/lac_pipe/report.json says FAIL
+   OPEN  goals    die_area_um2: 1.2858e+05 (at most 1.2e+05)
+
+- DRC passes on its 267 of 1,334 windows: the partition's clock pin, now one M5 track wide, no longer gives the two M5.W.3 markers of run r28, so the pending row is removed.
+- Port skew. One of the top's 17 port registers, ``u_spine.config_data[0]``, is clocked 47.7 ps before the mean arrival at SS against the 44.4 ps allowed (40.6 ps at TT and 36.5 ps at FF, both within the limit). In run r28 the worst port register was 42 ps from the mean. The top's clock stage balances its outer registers and the spine against the partitions' insertion delay, but holds no register that feeds or is fed by a top port to the mean, and this one is not yet analysed further.
+- A mutant of the top's draw survives that r28's draw did not contain: the response gate's enable of ``u_pipe1`` stuck at 1, so that the response register loads in every cycle. At the top the spine's response output stages hold their last response, or the session entry of a write, between valid responses, and the response register loads both of those in the design as well, so no top-level port tells the two apart. The partition bench (``tb/lac_pipe_tb.sv``, task ``withheld_responses``) drives responses with ``rsp_valid`` low and checks that they are ignored, but this mutant was not drawn in the partition's run. That the top cannot tell it apart is reasoning, not a proof.
+
+The project's own checks
+------------------------
+
+``make signoff`` then ran the project's checks on the two final databases and the two sign-off folders. Each passed:
+
+- ``make scan-sim``: all 8 chains of the partition and all 40 chains of the top (32 through the four copies), 0 wrong bits.
+- ``make check-targets``: 10 passed, 1 open (the partition's starting utilization, 43.8% against 53%). The static drop of both levels added is 2.303% on VDD (1.876% + 0.427%) and 1.952% on VSS (1.600% + 0.352%) against 3%. Latency is 18 cycles and the spine round trip 6 cycles on every pipe.
+- ``make flat-timing``: PASS. The worst setup slack of the whole design is +17 ps at SS, and the worst hold slack +3.7 ps at FF. Through the ports of the four copies the least setup slack is +29 ps (``scan_out`` of ``u_pipe0``) and the least hold slack +14 ps (``rx_sop`` of ``u_pipe0``).
+- ``make reset-x-check``: PASS, and the 200-cycle reset was rejected as it must be.
+
+``scripts/signoff_all.sh`` ended ``2 steps failed: signoff_pipe signoff_top``, the two sign-off verdicts above. ``make budget-report FLAT_RUN=r33`` regenerated the budget table of the integration notes from this flat timing. Every port has positive flat slack in every copy, but four final budgets do not cover their worst copy's flat delay: the ``tx*`` maximum (``tx_data`` of ``u_pipe0``, by 86 ps), the ``req_*`` minimum (``req_config_data`` of ``u_pipe1``, by 48 ps), the ``rst_n`` maximum (``u_pipe2``, by 12 ps) and the ``scan_out*`` maximum (``u_pipe0``, by 98 ps). The partition met each of these ports with room to spare, so the flat paths pass.
+
+Not run on r33: ``signoff run --release`` at either level (both levels have open items, so it cannot pass), ``make views`` and ``make check-views``, and a second draw of DRC windows.

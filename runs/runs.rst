@@ -346,3 +346,23 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none (global route, 11 extra passes)
      - 0 markers in 31 passes, 0 after the ECO's route (23 passes); DRC passes (53 of 264 windows)
      - 23,557 um2 die, 46.6% used; 11 slew pins, worst 663 ps; clock slew 140 ps at TT on 7 pins
+   * - r33
+     - ``orache_lac``
+     - 09d51dd, ``make signoff`` from an empty build folder, on r33's partition views
+     - full sign-off (SIGNOFF FAIL: port skew 47.7 ps, and the pending row of the fixed DRC markers; levels and die area open)
+     - +16.9 (sign-off, SS)
+     - 0.00
+     - +6.4 ps at FF; 2,249 hold cells after the tree
+     - none (global route)
+     - 0 markers in 6 passes, 0 after the ECO's route (7 passes); DRC passes (267 of 1,334 windows), LVS passes
+     - 128,584 um2 die (224.64 x 572.40 um), 83% used
+   * - r33 flat
+     - both
+     - 09d51dd, ``make flat-timing`` on the two r33 sign-offs
+     - flat timing at SS and FF, PASS
+     - +17 (design), +29 through the ports
+     - 0.00
+     - +3.7 ps (design), +14 ps through the ports
+     - not applicable
+     - not applicable
+     - scan simulation of 48 chains, target check (10 passed, 1 open) and reset check pass

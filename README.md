@@ -2,41 +2,42 @@
 
 Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE session frames from the MAC cluster on four 256-bit ingress buses, looks each one up by its session key, strips the Ethernet and PPPoE headers and sends the PPP frame toward the LNS inside outer Ethernet, IPv4, UDP and L2TP headers with a per-tunnel sequence number (Ns), on four 512-bit egress buses. Misses, discovery frames and every other frame leave unchanged. It is built in ASAP7 at 1.125 GHz as one hardened pipe partition (`lac_pipe`) placed four times around a spine of top-level logic (`orache_lac`), with 36 SRAM macros.
 
-The design is not signed off. The partition `lac_pipe` of run r27 passes DRC, LVS, routing, setup (+6.6 ps), IR drop (0.43% against 0.5%), port skew (27 ps against 44 ps) and the function and logic checks in its full sign-off, and fails on hold at one input port (`rst_n`, -6.2 ps at FF), with one slew pin (323 ps against 320 ps) and its die-area goal open. The top `orache_lac` of run r28, built on r27's views, passes timing in both modes (setup +12.5 ps, hold +1.4 ps), slew, port skew (42 ps against 44 ps), routing, IR drop (1.88% against 2.5%), LVS and the function and logic checks; DRC leaves 2 markers of M5.W.3 on the partition's clock pin, and the level stays open while the partition is not signed off. Flat timing of the pair passes at SS and FF in all four copies (run r28). From it, the `rx_*` and `rst_n` budgets were set again and the clock pin was redrawn one track wide. The partition is being rebuilt under them (run r32, after the discarded run r30), and the top has not been rebuilt since.
+The design is not signed off. Run r33 rebuilt both levels with `make signoff` from an empty build folder at commit 09d51dd, without a hand step. The top `orache_lac` passes setup (+16.9 ps) and hold (+6.4 ps) in both modes, slew, routing, DRC on its sampled windows, LVS, IR drop (1.88% against 2.5%) and the function and logic checks. It fails on the clock skew of one port register (47.7 ps against 44.4 ps at SS), and its level check stays open while the partition is not signed off. The partition `lac_pipe` passes setup (+8.8 ps), DRC, LVS, routing, IR drop (0.43% VDD and 0.35% VSS against 0.5%), port skew and the function and logic checks. It fails on the clock slew of one leaf net that a session SRAM cuts off (140 ps against 60 ps at TT), with hold (-2.7 ps at `scan_in[3]`, -26.8 ps at `rst_n` in shift mode) and 11 slew pins (worst 663 ps) open. Both die-area goals are missed. The flow now moves registers that a macro cuts off from their clock leaf, and the shift constraints keep the reset budget, both checked on r33's databases and not yet built into a new pair.
 
-<img src="runs/r28_orache_lac_final.png" width="260" alt="orache_lac as routed in run r28: four partitions stacked north to south around the spine, each with its session SRAM row, parser, delay line, header builder and byte shifter coloured by unit, and the spine's four template macros in one row between them">
+<img src="runs/r33_orache_lac_final.png" width="260" alt="orache_lac as routed in run r33: four partitions stacked north to south around the spine, each with its session SRAM row, parser, delay line, header builder and byte shifter coloured by unit, and the spine's four template macros in one row between them">
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, cycles per 64-byte frame per pipe | 4 | 4.0 | sign-off bench `test=workload`, r07 |
-| latency, first ingress to first egress beat | 18 cycles, equal for all pipes | 18 on every pipe | sign-off bench, r07; bench monitor per pipe |
+| throughput, cycles per 64-byte frame per pipe | 4 | 4.0 | sign-off bench `test=workload`, r33 (09d51dd) |
+| latency, first ingress to first egress beat | 18 cycles, equal for all pipes | 18 on every pipe | sign-off bench, r33; bench monitor per pipe |
 | spine round trip | 8 cycles or less, equal for all pipes | 6 on every pipe | `scripts/check_targets.py bench` (RTL run with the bench's probes) |
-| partition cells | 26,000 estimate (limit 52,000 x 1.5) | 25,018 placed, fill aside (19,809 at synthesis) | sign-off, r18 |
-| spine cells | 16,000 estimate (limit 32,000 x 1.5) | 19,342 at `NUM_TUNNELS` 32, at synthesis | r02 |
-| `lac_pipe` setup at SS, func | 0 | +6.6 ps | sign-off, r27 |
-| `lac_pipe` hold at FF | 0 | -6.2 ps (`rst_n` input, 1 endpoint) | sign-off, r27 |
-| `lac_pipe` shift mode | 0 | setup +5.57 ns, hold +2.4 ps at FF | sign-off, r27 |
-| `lac_pipe` router violations, DRC, LVS | none | 0, pass, pass | sign-off, r27 |
-| `lac_pipe` static IR drop | 0.5% per rail | 0.43% VDD, 0.43% VSS | sign-off, r27 |
-| `lac_pipe` clock | slew 60 ps at TT, port registers within 44 ps of the mean | skew 103 ps, latency 291 ps at SS, slew 17 ps; port skew 27 ps | sign-off, r27 |
-| `lac_pipe` power | none | 76.9 mW at TT (workload) | sign-off, r27 |
-| `orache_lac` placed WNS at SS | -45 ps | +13.2 ps | r13 |
-| `orache_lac` global route | no overflow | none in 30 passes | r13 |
-| `orache_lac` setup at SS, func | 0 | +12.5 ps (output ports +5.3 ps) | sign-off, r28 |
-| `orache_lac` hold at FF | 0 | +1.4 ps | sign-off, r28 |
-| `orache_lac` router markers, DRC, LVS | none | 0, 2 markers of M5.W.3, pass | sign-off, r28 |
-| `orache_lac` clock port skew | 44 ps | 42 ps at SS, 32 ps at FF | sign-off, r28 |
-| flat timing, both levels, all four instances | no negative slack at SS or FF | setup +12.5 ps, hold +1.4 ps; every `lac_pipe` port positive in all four copies (least: `req_tunnel` of `u_pipe3`, +2.4 ps at FF) | `make flat-timing`, r28 with r27 (aba3ba5) |
-| `orache_lac` static IR drop | 2.5% per rail | 1.60% VSS, 1.88% VDD | sign-off, r28 |
-| static IR drop of both levels added | 3% per rail | 2.30% VDD, 2.03% VSS | `make check-targets`, r28 with r27 |
-| `orache_lac` hold buffers | room in the utilization | 5,771 after the tree, 1,588 after global route | r13 |
-| partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um core (2:1), 43% (open); three arrangements at 53% overflowed their global route | r07; r14, r31 |
-| die area goals | 20,000 um2 partition, 120,000 um2 top | 23,557 um2 (213.84 x 110.16 um), 128,580 um2 (224.64 x 572.40 um), both open | r27, r28 |
-| SLVT share | 28% per level | 3.2% in the partition after its ECO (797 cells, r27), 1.5% in the top after its ECO (457 cells, r28) | ECO stage logs, r27 and r28 |
-| mutants caught | 85% | 29 of 30 at the top (CI), 90% at the partition (27 of 30, 2 more proved equivalent) | CI on 6fd3465 and 3c3675a; partition sign-off, r27 |
-| coverage | 90% of lines and branches | 100% and 100% | CI; sign-off r07 |
+| partition cells | 26,000 estimate (limit 52,000 x 1.5) | 24,706 placed, fill aside (19,809 at synthesis) | sign-off, r33 |
+| spine cells | 16,000 estimate (limit 32,000 x 1.5) | 19,342 at `NUM_TUNNELS` 32, at synthesis | sign-off, r33 |
+| `lac_pipe` setup at SS, func | 0 | +8.8 ps | sign-off, r33 |
+| `lac_pipe` hold at FF | 0 | -2.7 ps in func (`scan_in[3]` to the response register, 2 endpoints), -26.8 ps in shift (`rst_n`, 1 endpoint) | sign-off, r33 |
+| `lac_pipe` shift mode | 0 | setup +5.60 ns, hold as above; +2.6 ps with the shift constraints' `rst_n` minimum | sign-off, r33; `signoff run --only slack` on r33 |
+| `lac_pipe` router violations, DRC, LVS | none | 0, pass (53 of 264 windows), pass | sign-off, r33 |
+| `lac_pipe` static IR drop | 0.5% per rail | 0.43% VDD, 0.35% VSS | sign-off, r33 |
+| `lac_pipe` clock | slew 60 ps at TT, port registers within 44 ps of the mean | slew 140 ps on 7 pins of one leaf (open); skew 61 ps, latency 288 ps at SS; port skew 26.8 ps | sign-off, r33 |
+| `lac_pipe` slew | 320 ps | 11 pins over, worst 663 ps (open) | sign-off, r33 |
+| `lac_pipe` power | none | 76.9 mW at TT (workload) | sign-off, r33 |
+| `orache_lac` placed WNS at SS | -45 ps | +7.1 ps | r33 |
+| `orache_lac` global route | no overflow | none | r33 |
+| `orache_lac` setup at SS, func | 0 | +16.9 ps | sign-off, r33 |
+| `orache_lac` hold at FF | 0 | +6.4 ps | sign-off, r33 |
+| `orache_lac` router markers, DRC, LVS | none | 0, pass (267 of 1,334 windows), pass | sign-off, r33 |
+| `orache_lac` clock port skew | 44 ps | 47.7 ps at SS (open), 40.6 ps at TT, 36.5 ps at FF | sign-off, r33 |
+| flat timing, both levels, all four instances | no negative slack at SS or FF | setup +17 ps, hold +3.7 ps; every `lac_pipe` port positive in all four copies (least: `scan_out` of `u_pipe0`, +29 ps at SS; `rx_sop` of `u_pipe0`, +14 ps at FF) | `make flat-timing`, r33 |
+| `orache_lac` static IR drop | 2.5% per rail | 1.60% VSS, 1.88% VDD | sign-off, r33 |
+| static IR drop of both levels added | 3% per rail | 2.30% VDD, 1.95% VSS | `make check-targets`, r33 |
+| `orache_lac` hold cells | room in the utilization | 2,249 after the tree | r33 |
+| partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um core (2:1), 43% (open); three arrangements at 53% overflowed their global route | r07, r33; r14, r31 |
+| die area goals | 20,000 um2 partition, 120,000 um2 top | 23,557 um2 (213.84 x 110.16 um), 128,584 um2 (224.64 x 572.40 um), both open | sign-off, r33 |
+| SLVT share | 28% per level | 2.6% in the partition after its ECO (642 of 24,706 cells), 1.6% in the top (484 of 30,473) | ECO stage logs, r33 |
+| mutants caught | 85% | 28 of 30 at the top (93.3%), 27 of 30 at the partition (90%) | sign-off, r33 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, r33 |
 
 Figures rest on the kit's typical-only SRAM Liberty views with a 10% derate, so they are estimates.
 
@@ -79,9 +80,9 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 
 ## Testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. On a clean clone of aba3ba5 with an empty HOME it took about 13 minutes (8 passed, 0 failed).
+The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. On a clean clone of 09d51dd with an empty HOME it took about 9 minutes (8 passed, 0 failed).
 
-Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). On the partition of run r27 and the top of run r28, `make scan-sim` passed all 48 chains in 4.2 minutes, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization), `make flat-timing` passed at SS and FF, and `make check-views` passed all 13 items on views written from copies of the two builds (record r28_handoff_views).
+Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). In run r33 (`make signoff` from an empty build folder, record r33_release_build), `make scan-sim` passed all 48 chains, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization), `make flat-timing` passed at SS and FF, and the four-state reset check passed. `make check-views` last passed all 13 items on views written from copies of runs r27 and r28 (record r28_handoff_views), and was not run on r33.
 
 ## RTL freeze
 
@@ -91,15 +92,16 @@ The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs i
 
 What is not met yet, and known weaknesses. Each miss of a sign-off check stands in `signoff/pending` with its figure.
 
-- The partition's full sign-off of run r27 fails on hold at `rst_n` alone: -6.2 ps at FF, where the same path has +7.0 ps of setup at SS, and no cell that the ECO can add closes both. Its budget was set again from flat timing (`-min 95`, `-max 590`, derivation in the Orache-LAC plan, Timing budgets), which gives the path about 130 ps of hold, and the partition is being rebuilt under it (run r32). A new `req_*` minimum of -125 ps, tried in run r30, put about 100 hold cells at the south band's west mouth and was dropped (record r30).
-- Slew stays open. r27 leaves one pin at 323 ps against 320 ps (`_20820_/A`), at the end of a 117 um net from the west column to the header builder that the ECO's route lengthened. In run r30 the same class of nets detoured to 280 um and 671 ps. A wire length limit before the route (r29) and a slew repair on the ECO's global route (r30, which resized FIXED mouth buffers or, with the cells held, refused to buffer) did not close it.
-- The ECO routes every signal net again on a fresh global route, with the clock wires kept fixed, and then swaps cells to SLVT on the new wires for slew and setup, with a hold guard (run r27). Setup fell from +0.1 ps estimated to -24.0 ps once routed, and the swap of 781 cells brought it to +10.3 ps. Routes among kept wires still stall in the partition (runs r18, r20, r24).
-- The ECO's move that takes hold cells off setup-critical paths found 187 candidates in r27 and took none off, because each cell's FF delay (46 to 49 ps) is larger than the hold slack that it leaves above the 10 ps margin.
-- The partition's macros have their own clock feed (r24). On the routed partition of r27 the macro clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps ahead at FF, against the plan's 50 ps, and hold repair keeps 1,360 delay cells after the tree.
-- The top's DRC markers (2 of M5.W.3, run r28) are the edges of the partition's 48 nm clock pin, an even multiple of the M5 minimum width. The pin is one track wide in the flow now, and the top has not been rebuilt with it. The sign-off's DRC runs on a sample of windows (267 of 1,334 at the top, 53 of 264 in the partition).
-- The partition's timing models of r27 had clock-to-output arcs up to 66 ps slow at SS, because `write_timing_model` added the SDC's port loads to its tables. The model is written without them now (record r28_handoff_views), and the top of r28 was built on the slow models.
+- The partition's clock slew (run r33). One leaf net of the tree builder has its buffer east of session way 3 and seven of its registers in the channel west of it, so its wire runs round the SRAM, 137 um of M2 and M3 for a span of 32 um, with 140 ps of slew at TT against 60 ps. The tree stage now moves every register that a macro cuts off from its leaf to a leaf on its own side. On r33's placement it moved 10 registers and left none cut off, with no overflow at global route, but it has not been routed yet.
+- The partition's hold (run r33). In `func`, `scan_in[3]` misses by 2.7 ps at FF at the first flop of its chain in the response register, because the ECO's route took back the few picoseconds that its hold repair had left, and no hold repair follows that route. In `shift`, `rst_n` missed by 26.8 ps, because the shift constraints gave it a minimum of 0 while the ECO repairs hold in `func`, where `rst_n` has 95 ps from flat timing (derivation in the Orache-LAC plan, Timing budgets). The shift constraints now keep the 95 ps, and `signoff run --only slack` on r33's database then gives +2.6 ps in `shift`. The earlier miss of run r27 (`rst_n`, -6.2 ps in `func`) is closed by that budget in r33.
+- Slew stays open (run r33: 11 pins, worst 663 ps at `_20857_/A`). Each is the end of a net from the placement buffers at the south end of the west column to the east column, which the ECO's fresh global route sent round the south band: `net3351` grew from 155 um after the detailed route to 263 um for a span of 118 um. r27 left one such pin at 323 ps and run r30 one at 671 ps. A wire length limit before the route (r29), a slew repair on the ECO's global route (r30) and a second ECO round that routes the changed nets among the kept wires (r33, stalled at 483 markers after 7 passes) did not close it, and the last showed that repair does not see these nets, because it estimates them from placement.
+- The top's port skew (run r33): `u_spine.config_data[0]` is clocked 47.7 ps before the mean at SS against 44.4 ps, where r28's worst port register was 42 ps from it. The top's clock stage balances the outer registers and the spine against the partitions but holds no port register to the mean.
+- The ECO routes every signal net again on a fresh global route, with the clock wires kept fixed, and then swaps cells to SLVT on the new wires for slew and setup, with a hold guard. In run r33 setup fell from +0.2 ps estimated to -25.4 ps once routed, and the swap of 611 cells brought it to +10.1 ps. Routes among kept wires still stall in the partition (runs r18, r20, r24, and the second round of r33).
+- The ECO's move that takes hold cells off setup-critical paths found 163 candidates in r33 (187 in r27) and took none off, because each cell's FF delay is larger than the hold slack that it leaves above the 10 ps margin.
+- The partition's macros have their own clock feed (r24). On the routed partition of r27 the macro clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps ahead at FF, against the plan's 50 ps. At the tree stage of r33 the feeds came -3.6 to +13.9 ps from their targets, and hold repair keeps 1,391 delay cells after the tree.
+- The sign-off's DRC runs on a sample of windows (267 of 1,334 at the top, 53 of 264 in the partition, run r33).
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
-- The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Three arrangements at 53% overflowed their global route: the register files in the west column and split between west and east (run r14, best 4,110 overflowed edges when rebuilt on aba3ba5), and the SRAM row between two bands (run r31, 11,551). The 84 um SRAMs and the ratio leave 19.68 um of band height for about 570 east-west nets. The top's die, 128,580 um2 against 120,000 um2, narrows only with the partition.
-- In the partition's r18 and r27 sign-offs, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. Two mutants of the top's draw survive: the shifter's header-flag enable (`emit & header_beat`) and its context-lane load (`newest_valid && newest_sop`). In legal traffic both registers hold the same value with or without the mutation when it is used, so no test at the ports separates them.
+- The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Three arrangements at 53% overflowed their global route: the register files in the west column and split between west and east (run r14, best 4,110 overflowed edges when rebuilt on aba3ba5), and the SRAM row between two bands (run r31, 11,551). The 84 um SRAMs and the ratio leave 19.68 um of band height for about 570 east-west nets. The top's die, 128,584 um2 against 120,000 um2 (run r33), narrows only with the partition.
+- In the partition's r18 and r27 sign-offs, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. The partition's draw of run r33 leaves the same three and the same control mutant. Two mutants of the top's draw of r33 survive: the shifter's header-flag enable in `u_pipe0` (`emit & header_beat`, as above) and the response gate's enable of `u_pipe1` stuck at 1. The spine's response stages hold their last response or session entry between valid responses, and the response register loads both of those anyway, so no top port tells the second apart. The partition bench drives responses with `rsp_valid` low and checks that they are ignored, but that mutant was not in the partition's draw. Both are argued, not proven. An earlier top draw also left the context-lane load (`newest_valid && newest_sop`), for the same reason as the header-flag enable.
 - The scan-enable bench cannot see the SRAM wrappers' own gating, because the spine drops commands while `scan_en` is high before they reach a wrapper.
 - OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the flow's own shift-mode check clocks each gate's output with a generated clock of its own. The sign-off command times the gates itself.
