@@ -33,3 +33,8 @@ set_input_delay {*}$outside -max 4000 [get_ports {rx_* rsp_* rst_n scan_en scan_
 set_input_delay {*}$outside -min 0 [get_ports {rx_* rsp_* rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The top's reset register reaches rst_n over the same wire in both modes, so it keeps its
+# functional minimum from flat timing. The ECO repairs hold in func only, and with 0 here
+# the shift check missed by 26.8 ps at FF on a path that func credits with 95 ps (run r33).
+set_input_delay {*}$outside -min 95 [get_ports rst_n]

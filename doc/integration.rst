@@ -99,7 +99,7 @@ Each pipe interface carries its pipe number after the prefix (``rx0_data``, ``tx
      - 40
      - 445 ps output delay
 
-The budgets count from the mean clock arrival at the spine's registers. They assume a BUFx4_ASAP7_75t_R driving every input, 10 fF on every output and 20 fF on ``tx<p>_*``. In scan shift the period is 10 ns with 4 ns input and output delays. Neither bus has backpressure. The MAC cluster must keep frame starts on one bus at least four cycles apart, and the traffic manager must accept every egress beat. ``rx<p>_control`` must be set only for frames from the control plane, because a configuration frame can rewrite templates, counters and session entries.
+The budgets count from the mean clock arrival at the spine's registers. They assume a BUFx4_ASAP7_75t_R driving every input, 10 fF on every output and 20 fF on ``tx<p>_*``. In scan shift the period is 10 ns with 4 ns input and output delays and a minimum of 0, except that ``rst_n`` keeps its minimum of 95 ps. Neither bus has backpressure. The MAC cluster must keep frame starts on one bus at least four cycles apart, and the traffic manager must accept every egress beat. ``rx<p>_control`` must be set only for frames from the control plane, because a configuration frame can rewrite templates, counters and session entries.
 
 Port budgets
 ------------

@@ -378,12 +378,12 @@ The requests keep their minimum of -35 ps although their flat hold delay came to
 
 ``scan_out*`` keeps its first maximum. Its flat paths had 31 ps or more of slack in every copy with it, and the larger figure would leave the partition's chain ends about 26 ps short. The spine links now give the partition 472 ps for a request and 352 ps for a response, where the first split gave 150, because the flat paths showed that the top wire of even the outer links takes under 420 ps. The ``rsp_valid`` input drives the enable of the response register's clock gate, whose clock runs about 150 ps ahead of the registers, so it needs the larger share. ``make budget-report`` prints every port's final budget against its flat slack in each copy.
 
-Hold inside a block reads a few picoseconds worse in flat timing than alone, so the partition closes hold with some margin at FF. In scan shift the port budgets are 40% of 10 ns.
+Hold inside a block reads a few picoseconds worse in flat timing than alone, so the partition closes hold with some margin at FF. In scan shift the port budgets are 40% of 10 ns, with a minimum of 0, except that ``rst_n`` keeps its functional minimum of 95 ps. Its wire from the top's reset register is the same in both modes, and the ECO repairs hold in ``func`` only, so with 0 the shift check of run r33 missed by 26.8 ps on a path that ``func`` credits with 95 ps.
 
 Clock tree
 ----------
 
-Each level builds its register tree with the tree builder from BUFx4, BUFx8 and BUFx12 (LVT) and a BUFx12 root, with clock wires estimated on M5 (``flow/clock.tcl``). The SRAM and partition clock pins are taken off the clock net first, because the tree builder would put them on a macro tree of their own.
+Each level builds its register tree with the tree builder from BUFx4, BUFx8 and BUFx12 (LVT) and a BUFx12 root, with clock wires estimated on M5 (``flow/clock.tcl``). The SRAM and partition clock pins are taken off the clock net first, because the tree builder would put them on a macro tree of their own. The tree builder clusters registers without regard to the macros, so a register that a macro separates from its leaf buffer (both L-shaped routes between them cross a macro) is moved to the nearest leaf of the same clock root within 40 um that it can reach directly. In run r33 one leaf east of session way 3 fed seven registers in the channel west of it over 137 um of M2 and M3, with 140 ps of clock slew at TT against 60 ps.
 
 Every fakeram input needs 50 ps of hold at every corner. To avoid hold buffers at them, each macro clock pin gets a buffer of its own after the tree is built (``flow/clock.tcl``), whose clock is meant to arrive 50 ps ahead of the mean arrival of the registers that drive the macro, at SS on the tree stage's estimate. The buffer hangs on the tree net, of the leaf above those registers and the levels above it, whose arrival best fits that target. At the top the template copies take the tree leaf nearest to them instead, up to three levels higher, because their configuration registers sit behind clock gates across the spine.
 

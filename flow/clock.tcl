@@ -121,6 +121,87 @@ proc net_arrival {net} {
   return [clock_arrival [sta::find_pin [$driver getName]]]
 }
 
+# Move each register that macros cut off from its leaf buffer to the nearest leaf on its own
+# side, under the same clock root. The tree builder clusters sinks without the macros, and
+# in run r33 a leaf east of session way 3 fed seven registers in the channel west of it over
+# 137 um of M2 and M3 round the SRAM, with 140 ps of clock slew at TT against 60 ps.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc crosses_box {x1 y1 x2 y2 box} {
+  if {$y1 == $y2} {
+    return [expr {$y1 > [$box yMin] && $y1 < [$box yMax] && min($x1, $x2) < [$box xMax] && max($x1, $x2) > [$box xMin]}]
+  }
+  return [expr {$x1 > [$box xMin] && $x1 < [$box xMax] && min($y1, $y2) < [$box yMax] && max($y1, $y2) > [$box yMin]}]
+}
+
+# A pin pair is cut off when both L-shaped routes between them cross a macro
+proc cut_off {from to} {
+  global macro_boxes
+  lassign $from ax ay
+  lassign $to bx by
+  set first 0
+  set second 0
+  foreach box $macro_boxes {
+    if {[crosses_box $ax $ay $bx $ay $box] || [crosses_box $bx $ay $bx $by $box]} {
+      set first 1
+    }
+    if {[crosses_box $ax $ay $ax $by $box] || [crosses_box $ax $by $bx $by $box]} {
+      set second 1
+    }
+  }
+  return [expr {$first && $second}]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  lappend leaves [list $net [pin_center $output] [lindex [tree_ancestors $net] end]]
+}
+set moved_sinks 0
+set stranded_sinks 0
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+foreach leaf $leaves {
+  lassign $leaf net driver root
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [pin_center $iterm]
+    if {![cut_off $driver $sink]} continue
+    set best ""
+    set best_distance $reach
+    foreach other $leaves {
+      lassign $other other_net other_driver other_root
+      if {$other_net eq $net || $other_root ne $root} continue
+      set distance [expr {abs([lindex $other_driver 0] - [lindex $sink 0]) + abs([lindex $other_driver 1] - [lindex $sink 1])}]
+      if {$distance < $best_distance && ![cut_off $other_driver $sink]} {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      incr stranded_sinks
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+  }
+}
+puts "clock: $moved_sinks registers cut off from their leaf by a macro moved to a leaf on their side, $stranded_sinks without one"
+estimate_parasitics -placement
+
 # Join each held-back macro clock through a buffer of its own beside the pin. The buffer
 # hangs on the tree above the registers that drive the macro, at the level whose arrival
 # plus the buffer's lies closest to the block's advance ahead of those registers. The

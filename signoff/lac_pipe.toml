@@ -71,6 +71,14 @@ name = "tx*"
 modes = ["shift"]
 load_ff = 20
 
+# reset in shift: the same wire from the top's reset register as in func, so the same minimum
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.095, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
