@@ -3,16 +3,16 @@ Orache-LAC integration notes
 
 Orache-LAC is one L2TP access concentrator engine of the BNG ASIC. It is delivered as the hardened block ``orache_lac`` in ASAP7 at 1.125 GHz, with four copies of the pipe partition ``lac_pipe`` stacked north to south around a spine of top-level logic, and it runs on the single clock ``clk``. Ingress from the MAC cluster enters on the west edge, and egress toward the traffic manager leaves on the east edge. The behaviour at the ports is given in the Orache-LAC interface, and the structure, floorplan and budgets in the Orache-LAC plan.
 
-The latest routed pair is the partition of run r27 and the top of run r28, which was built on the views of r27's partition. Neither level is signed off. The partition's full sign-off (run r27) ends SIGNOFF FAIL on hold at ``rst_n`` alone, with one slew pin and its die-area goal open. The top's full sign-off (run r28) ends SIGNOFF FAIL with 2 DRC markers, the partition's verdict and its own die-area goal open. Flat timing of both levels together passes on this pair (run r28). Every open item is given under Known misses and estimates.
+The latest routed pair is run r33, which ``make signoff`` built from an empty build folder at commit 09d51dd: the partition, its views, and the top on those views. Neither level is signed off. The partition's full sign-off ends SIGNOFF FAIL on the clock slew of one leaf net, with hold, 11 slew pins and its die-area goal open. The top's full sign-off ends SIGNOFF FAIL on the clock skew of one port register (47.7 ps against 44.4 ps), with the partition's verdict and its own die-area goal open. Flat timing of both levels together passes on this pair at SS and FF. Every open item is given under Known misses and estimates.
 
 Floorplan
 ---------
 
-.. image:: ../runs/r28_orache_lac_final.png
+.. image:: ../runs/r33_orache_lac_final.png
    :width: 160
-   :alt: orache_lac as routed in run r28, four partitions stacked north to south around the spine, whose four template macros stand in one row
+   :alt: orache_lac as routed in run r33, four partitions stacked north to south around the spine, whose four template macros stand in one row
 
-The routed top of run r28 is 224.64 x 572.40 um. The partition is one build of 213.84 x 110.16 um with a core of 211.68 x 105.84 um (run r27). It is drawn with the spine below it and placed four times, so that its south edge faces the spine in every placement. The spine lies between ``u_pipe1`` and ``u_pipe2``, and the channels between the blocks are 10 um wide, against 12 um at most.
+The routed top of run r33 is 224.64 x 572.40 um. The partition is one build of 213.84 x 110.16 um with a core of 211.68 x 105.84 um (run r33). It is drawn with the spine below it and placed four times, so that its south edge faces the spine in every placement. The spine lies between ``u_pipe1`` and ``u_pipe2``, and the channels between the blocks are 10 um wide, against 12 um at most.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +60,11 @@ Pipes 0 and 1 lie north of the spine and pipes 2 and 3, mirrored, south of it.
      - 408
      - M5
 
-The clock pin is in the middle of the south edge, and ``rst_n`` and the scan pins stand beside the requests. The flow now draws the clock pin one M5 track wide (24 nm). The 48 nm pin of run r27 is read as drawn M5 by the top's DRC, and it gave 2 markers of M5.W.3 at ``u_pipe1`` in run r28, because M5 may not be drawn at an even multiple of its minimum width. No build with the narrow pin is recorded yet.
+The clock pin is in the middle of the south edge, and ``rst_n`` and the scan pins stand beside the requests. The clock pin is one M5 track wide (24 nm). The 48 nm pin of run r27 was read as drawn M5 by the top's DRC and gave 2 markers of M5.W.3 in run r28, because M5 may not be drawn at an even multiple of its minimum width, and the top of run r33, built with the narrow pin, has no DRC marker in its sampled windows.
 
-The partition uses M1 to M5 (no net above M5 in run r27) and has no obstruction above M5 and no feedthroughs. Its supply pins ``VDD`` and ``VSS`` are its M5 straps. The top's signals use M1 to M7, and M8 and M9 carry only the supply mesh (run r28).
+The partition uses M1 to M5 (no net above M5 in run r33) and has no obstruction above M5 and no feedthroughs. Its supply pins ``VDD`` and ``VSS`` are its M5 straps. The top's signals use M1 to M7, and M8 and M9 carry only the supply mesh (run r33).
 
-The specification's die area goals are 20,000 um2 for the partition and 120,000 um2 for the top. Neither is met, with 23,557 um2 (run r27) and 128,580 um2 (run r28). The partition also starts at 43% utilization against the specification's 53%, and it is 46.6% used once routed (run r27). Every outline at 53% (a core of 176.04 x 103.68 um) overflowed its global route in run r14, so the present outline is kept until a smaller one routes. The top narrows with the partition, so keep room for the present size.
+The specification's die area goals are 20,000 um2 for the partition and 120,000 um2 for the top. Neither is met, with 23,557 um2 and 128,584 um2 (run r33). The partition also starts at 43% utilization against the specification's 53%, and it is 46.6% used once routed (run r33). Every outline at 53% (a core of 176.04 x 103.68 um) overflowed its global route in runs r14 and r31, so the present outline is kept until a smaller one routes. The top narrows with the partition, so keep room for the present size.
 
 Ports
 -----
@@ -136,9 +136,9 @@ The partition is closed alone against external delays at its ports, counted from
 
 The requests' flat hold delay came to -112 ps in ``u_pipe1`` (run r28), because the spine registers that capture them are clocked after that copy's registers at FF. Their minimum stays at -35 ps, because the top's hold repair times the partition's model and closes the rest on its own side. A minimum of -125 ps was tried in run r30 and dropped, because its hold cells crowded the partition's south band. ``scan_out*`` keeps its first maximum, because its flat slack is 18 ps or more (run r28) and the larger figure would leave the partition's chain ends about 26 ps short.
 
-``rst_n`` got a minimum of its own. In the sign-off of run r27 its hold missed by 6.2 ps at FF with the -35 ps minimum, while its setup had only 7.0 ps to spare at SS, and every delay that can be added inside the partition costs more at SS than it gains at FF. The -35 ps rule counts only the clock spread at the clock pin, but the top's reset register reaches each copy over a long wire and a port buffer. The minimum is therefore the flat hold delay of ``rst_n`` less 10 ps, 95 ps from the 105 ps of run r13 (156 ps in run r28). The maximum is the flat delay of 568 ps in ``u_pipe1`` (run r28) plus 20 ps, 590 ps. The partition is being rebuilt under these budgets (run r32), and the rebuild's results are not yet recorded.
+``rst_n`` got a minimum of its own. In the sign-off of run r27 its hold missed by 6.2 ps at FF with the -35 ps minimum, while its setup had only 7.0 ps to spare at SS, and every delay that can be added inside the partition costs more at SS than it gains at FF. The -35 ps rule counts only the clock spread at the clock pin, but the top's reset register reaches each copy over a long wire and a port buffer. The minimum is therefore the flat hold delay of ``rst_n`` less 10 ps, 95 ps from the 105 ps of run r13 (156 ps in run r28). The maximum is the flat delay of 568 ps in ``u_pipe1`` (run r28) plus 20 ps, 590 ps. The partition of run r33 was built under these budgets, and its ``rst_n`` path then passes hold in ``func``.
 
-Flat timing of run r28 reads both sign-offs' netlists and parasitics, with r27's partition in all four copies, at SS for setup and FF for hold. It passes, with a worst setup slack of +12.5 ps (the top's Ns loop) and a worst hold slack of +1.4 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports is below, in ps.
+Flat timing of run r33 reads both sign-offs' netlists and parasitics, with r33's partition in all four copies, at SS for setup and FF for hold. It passes, with a worst setup slack of +17 ps and a worst hold slack of +3.7 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports is below, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -149,29 +149,29 @@ Flat timing of run r28 reads both sign-offs' netlists and parasitics, with r27's
      - hold at FF, inputs
      - hold at FF, outputs
    * - ``u_pipe0``
-     - 54.8 (``rx_sop``)
-     - 18.4 (``scan_out``)
-     - 16.9 (``rx_sop``)
-     - 24.5 (``req_tunnel``)
+     - 64.7 (``rsp_template``)
+     - 29.0 (``scan_out``)
+     - 14.3 (``rx_sop``)
+     - 37.5 (``req_tunnel``)
    * - ``u_pipe1``
-     - 32.4 (``rx_sop``)
-     - 56.9 (``scan_out``)
-     - 28.3 (``rx_sop``)
-     - 5.4 (``req_config_data``)
+     - 65.6 (``rx_bytes``)
+     - 93.5 (``scan_out``)
+     - 25.9 (``rx_sop``)
+     - 25.3 (``req_config_data``)
    * - ``u_pipe2``
-     - 28.4 (``rx_sop``)
-     - 63.0 (``scan_out``)
-     - 30.2 (``rx_sop``)
-     - 9.2 (``req_config_data``)
+     - 61.4 (``rx_bytes``)
+     - 97.3 (``scan_out``)
+     - 29.1 (``rx_sop``)
+     - 27.5 (``req_config_valid``)
    * - ``u_pipe3``
-     - 21.6 (``rx_sop``)
-     - 31.8 (``scan_out``)
-     - 38.8 (``rx_sop``)
-     - 2.4 (``req_tunnel``)
+     - 51.3 (``rx_data``)
+     - 35.0 (``scan_out``)
+     - 37.8 (``rx_sop``)
+     - 18.6 (``req_config_data``)
 
-``rst_n`` itself has 60 ps or more of flat setup slack and 198 ps or more of hold slack in every copy (run r28).
+``rst_n`` itself has 134 ps or more of flat setup slack and 190 ps or more of hold slack in every copy (run r33).
 
-The next section is generated by ``make budget-report`` (``scripts/budget_report.py``) from the flat timing of run r13, and is not edited by hand. It has not been generated again from run r28, so its final budgets of ``rx_*``, ``req_*`` and ``rst_n`` are those before the change above.
+The next section is generated by ``make budget-report`` (``scripts/budget_report.py``) from the flat timing of run r33, and is not edited by hand. Four final budgets do not cover their worst copy's flat delay there, although every flat slack is positive: the ``tx*`` and ``scan_out*`` maximums in ``u_pipe0``, the ``req_*`` minimum in ``u_pipe1`` (the requests' case above) and the ``rst_n`` maximum in ``u_pipe2``, by 12 ps. The partition met these ports with room to spare, which the flat paths show.
 
 .. include:: budget_table.rst
 
@@ -189,52 +189,52 @@ Drive ``clk`` with the chip's 1.125 GHz clock. Inside the block one root buffer 
      - FF
      - run
    * - ``orache_lac`` mean register arrival from ``clk``
-     - 632.5
-     - 474.3
-     - 382.5
-     - r28, sign-off
+     - 634.0
+     - 475.9
+     - 384.1
+     - r33, sign-off
    * - ``orache_lac`` port skew (limit 44.4)
-     - 41.8
-     - 35.7
-     - 32.1
-     - r28, sign-off
+     - 47.7
+     - 40.6
+     - 36.5
+     - r33, sign-off
    * - ``lac_pipe`` mean register arrival, alone
-     - 290.6
-     - 219.4
-     - 179.4
-     - r27, sign-off
+     - 287.8
+     - 217.2
+     - 177.5
+     - r33, sign-off
    * - ``lac_pipe`` insertion delay in its views
-     - 265.0
-     - 204.0
-     - 169.0
-     - r27 views
+     - 261.8
+     - 201.5
+     - 166.7
+     - r33 views
    * - ``lac_pipe`` port skew (limit 44.4)
-     - 26.7
-     - 25.6
-     - 25.1
-     - r27, sign-off
+     - 26.8
+     - 25.7
+     - 25.0
+     - r33, sign-off
    * - partition clock pins, late arrival
-     - 350.9 to 387.1
+     - 360.8 to 398.5
      - not measured
-     - 202.7 to 224.6
-     - r28, flat
+     - 209.4 to 233.1
+     - r33, flat
    * - clock spread, late less early, at a copy's clock pin
-     - 41.5 to 44.6
+     - 42.4 to 45.9
      - not measured
-     - 23.3 to 25.3
-     - r28, flat
+     - 24.2 to 26.4
+     - r33, flat
    * - partitions' mean register arrival
-     - 598.3 to 632.9
+     - 604.7 to 640.6
      - not measured
-     - 360.5 to 381.4
-     - r28, flat
+     - 364.6 to 387.2
+     - r33, flat
    * - spine's mean after a partition's mean
-     - -0.4 to 34.2
+     - -6.6 to 29.3
      - not measured
-     - 1.1 to 22.0
-     - r28, flat
+     - -3.1 to 19.5
+     - r33, flat
 
-Sign-off also gives a tree skew of 128 ps for the top (run r28) and 103 ps for the partition (run r27), without naming the corner, and a clock slew at TT of 41.8 ps and 17.3 ps against 60 ps. The insertion delay in the views is taken without the port driver and the OCV derates of the partition's constraints, which the partition's sign-off applies. In flat timing ``u_pipe0`` is the latest copy and ``u_pipe3`` the earliest, with 36.2 ps between their clock pins at SS, so the spine's registers run up to 34.2 ps after ``u_pipe3``'s. The spread at ``u_pipe0``'s clock pin at FF, 25.3 ps, is 1.3 ps over the 24 ps that the -35 ps minimum allows for, and that copy's inputs still hold by 16.9 ps.
+Sign-off also gives a tree skew of 121.7 ps for the top and 61.3 ps for the partition (run r33), without naming the corner, and a clock slew at TT of 41.2 ps for the top and 140.4 ps for the partition against 60 ps. The partition's figure comes from one leaf net that a session SRAM cuts off from seven of its registers, which the tree stage now avoids. The top's port skew misses at SS by 3.3 ps at one spine register, ``u_spine.config_data[0]``. The insertion delay in the views is taken without the port driver and the OCV derates of the partition's constraints, which the partition's sign-off applies. In flat timing ``u_pipe0`` is the latest copy and ``u_pipe3`` the earliest, with 37.7 ps between their clock pins at SS, so the spine's registers run up to 29.3 ps after ``u_pipe3``'s. The spread at ``u_pipe0``'s clock pin at FF, 26.4 ps, is 2.4 ps over the 24 ps that the -35 ps minimum allows for, and that copy's inputs still hold by 14.3 ps.
 
 Reset
 -----
@@ -273,7 +273,7 @@ Scan
      - 8
      - 32 to 39
 
-That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so apply a reset after a shift before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r27). ``make scan-sim`` passed all 48 chains of the routed partition of run r27 and the routed top of run r28 in 4.2 minutes.
+That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so apply a reset after a shift before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r33). ``make scan-sim`` passed all 48 chains of the routed partition and top of run r33.
 
 Spine links
 -----------
@@ -285,7 +285,7 @@ Placement puts some spine registers outside the band between the inner partition
 Supplies
 --------
 
-Each rail is fed by flip-chip bumps on the top's M9 on a 50 um pitch (about 44 per rail in the Orache-LAC plan, Power), with both rails on the same rows. Each bump feeds the grid over its 16 um pad shape, and ``scripts/bump_map.py`` writes the bump positions from the top's database. The sign-off of run r28 fed ``VDD`` at 1,248 points and ``VSS`` at 1,056 points under the pads.
+Each rail is fed by flip-chip bumps on the top's M9 on a 50 um pitch (about 44 per rail in the Orache-LAC plan, Power), with both rails on the same rows. Each bump feeds the grid over its 16 um pad shape, and ``scripts/bump_map.py`` writes the bump positions from the top's database. The sign-off of run r28 fed ``VDD`` at 1,248 points and ``VSS`` at 1,056 points under the pads, and the grid has not changed since.
 
 M9 straps (2 um wide on a 6 um pitch) and M8 straps (0.64 um on a 3.28 um pitch) form the top mesh. Via stacks through M6 and M7, with at most eight rows of cuts, bring the supply down to the spine's M5 straps and M1 and M2 rails, and to the partitions' M5 straps, where every strap gets a stack of each rail every 3.28 um. The partition's straps are pairs of 0.12 um straps on a 5.4 um pitch, with extra pairs in the macro pin channels and over the narrow macros, and they are its supply pins (61 shapes per rail in run r27). The top's M5 straps in the channels lie on the partition's strap tracks.
 
@@ -305,44 +305,44 @@ The specification's static drop limit of 3% per rail is shared between the level
      - 0.5%
      - 0.43% (2.99 mV)
      - ``clkbuf_macro_2_2`` (18.9, 105.6)
-     - r27
+     - r33
    * - ``lac_pipe``
      - VSS
      - 0.5%
-     - 0.43% (2.99 mV)
-     - ``clkbuf_feed_2_tap`` (108.1, 21.6)
-     - r27
+     - 0.35% (2.46 mV)
+     - ``clkbuf_feed_2_tap`` (108.2, 21.6)
+     - r33
    * - ``orache_lac``
      - VDD
      - 2.5%
      - 1.88% (13.1 mV)
      - over ``u_pipe1`` (91.5, 404.2)
-     - r28
+     - r33
    * - ``orache_lac``
      - VSS
      - 2.5%
      - 1.60% (11.2 mV)
      - over ``u_pipe1`` (91.3, 404.2)
-     - r28
+     - r33
    * - both added
      - VDD
      - 3%
-     - 2.3%
+     - 2.30%
      - sum of the two worst figures
-     - r28 with r27
+     - r33
    * - both added
      - VSS
      - 3%
-     - 2.0%
+     - 1.95%
      - sum of the two worst figures
-     - r28 with r27
+     - r33
 
-The sums add each level's worst drop, as the project's target check does (``make check-targets`` on runs r27 and r28: 2.303% VDD and 2.027% VSS, both passed).
+The sums add each level's worst drop, as the project's target check does (``make check-targets`` on run r33: 2.303% VDD and 1.952% VSS, both passed).
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels under ``build/views/`` from their routed databases, ``build/lac_pipe/6_final.odb`` and ``build/orache_lac/6_final.odb`` (``PIPE_DB`` selects another partition database). The views of both levels were written from copies of runs r27 and r28. The partition's views of r27 carry the 48 nm clock pin, so they must be written again from the partition's next build.
+``make views`` writes the views of both levels under ``build/views/`` from their routed databases, ``build/lac_pipe/6_final.odb`` and ``build/orache_lac/6_final.odb`` (``PIPE_DB`` selects another partition database). The views of both levels were last written from copies of runs r27 and r28, whose partition views carry the 48 nm clock pin. ``make`` wrote the partition's abstract and timing models of run r33 for the top's build, and ``make views`` has not been run on r33.
 
 .. list-table::
    :header-rows: 1
@@ -383,40 +383,45 @@ The misses below stand in the sign-off pending list.
      - figure
      - limit
      - run
+   * - clock slew at TT
+     - ``lac_pipe``
+     - 140.4 ps on 7 registers of one leaf net that session way 3 cuts off from its buffer
+     - 60 ps
+     - r33
    * - hold at FF
      - ``lac_pipe``
-     - -6.2 ps at ``rst_n``, 1 of 11,093 endpoints, under the old budget
+     - -2.7 ps in ``func`` at ``scan_in[3]``, 2 of 11,093 endpoints; -26.8 ps in ``shift`` at ``rst_n`` (+2.6 ps with the shift constraints now committed)
      - 0
-     - r27
+     - r33
    * - slew at SS
      - ``lac_pipe``
-     - 1 pin over, 323.2 ps at ``_20820_/A``
+     - 11 pins over, worst 662.5 ps at ``_20857_/A``
      - 320 ps
-     - r27
+     - r33
    * - die area
      - ``lac_pipe``
      - 23,557 um2
      - 20,000 um2
-     - r27
+     - r33
    * - utilization
      - ``lac_pipe``
      - 43% at the start
      - 53%
-     - r07 outline, r14
-   * - DRC
+     - r07 outline, r14, r31
+   * - port skew at SS
      - ``orache_lac``
-     - 2 of M5.W.3 at ``u_pipe1``'s clock pin, (113.44, 339.60) and (113.44, 339.79)
-     - no error beyond a stock block's
-     - r28
+     - 47.7 ps at ``u_spine.config_data[0]``, 1 of 17 port registers
+     - 44.4 ps
+     - r33
    * - levels
      - ``orache_lac``
      - the partition is not signed off
      - every level signed off
-     - r28
+     - r33
    * - die area
      - ``orache_lac``
-     - 128,580 um2
+     - 128,584 um2
      - 120,000 um2
-     - r28
+     - r33
 
-Setup, hold, slew, routing, LVS, IR drop and port skew of the top pass (run r28), and the partition passes every check but those above (run r27). The new ``rst_n`` budget and the narrow clock pin are in the flow, but the partition's rebuild has no recorded result yet, and the top has not been built on it. The DRC deck ran on a sample of windows, 53 of 264 in the partition (run r27) and 267 of 1,334 at the top (run r28). Inside the partition the SRAM and register file clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps at FF (run r27), against the plan's 50 ps, and the template write bus does not yet get its hold cells once before it fans out to the four copies. The scan shift simulation and the target check pass on runs r27 and r28, with the starting utilization left open.
+Setup, hold, slew, routing, DRC, LVS and IR drop of the top pass (run r33), and the partition passes every check but those above. The DRC deck ran on a sample of windows, 53 of 264 in the partition and 267 of 1,334 at the top. Inside the partition the SRAM and register file clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps at FF (run r27, not measured on r33), against the plan's 50 ps, and the template write bus does not yet get its hold cells once before it fans out to the four copies. The scan shift simulation, the target check and flat timing pass on run r33, with the starting utilization left open.
