@@ -123,7 +123,7 @@ The full sign-off (``make signoff-top``, folder ``build/signoff/orache_lac``) en
    OPEN  goals    die_area_um2: 1.2858e+05 (at most 1.2e+05)
 
 - DRC passes on its 267 of 1,334 windows: the partition's clock pin, now one M5 track wide, no longer gives the two M5.W.3 markers of run r28, so the pending row is removed.
-- Port skew. One of the top's 17 port registers, ``u_spine.config_data[0]``, is clocked 47.7 ps before the mean arrival at SS against the 44.4 ps allowed (40.6 ps at TT and 36.5 ps at FF, both within the limit). In run r28 the worst port register was 42 ps from the mean. The top's clock stage balances its outer registers and the spine against the partitions' insertion delay, but holds no register that feeds or is fed by a top port to the mean, and this one is not yet analysed further.
+- Port skew. One of the top's 17 port registers, ``u_spine.config_data[0]``, is clocked 47.7 ps before the mean arrival at SS against the 44.4 ps allowed (40.6 ps at TT and 36.5 ps at FF, both within the limit). In run r28 the worst port register was 42 ps from the mean. The register is the head of the spine's scan chain 35 (its ``SI`` comes from ``scan_in[35]``, its ``D`` from ``req_config_data[0]`` of ``u_pipe0``) and stands in the channel between ``u_pipe0`` and ``u_pipe1`` at (47.3, 456.8) um. It hangs on the trunk of the outer registers (``clknet_outer_north_leaf_1``), which the tree stage balanced on placement estimates to -13.5 to +15.5 ps from the mean at SS. Once routed this leaf comes 47.7 ps early, and no stage after the route balances the outer leaves again. The ECO already delays the clock gates' branches on the extracted wires, and the same step on the outer leaves is the fix in view.
 - A mutant of the top's draw survives that r28's draw did not contain: the response gate's enable of ``u_pipe1`` stuck at 1, so that the response register loads in every cycle. At the top the spine's response output stages hold their last response, or the session entry of a write, between valid responses, and the response register loads both of those in the design as well, so no top-level port tells the two apart. The partition bench (``tb/lac_pipe_tb.sv``, task ``withheld_responses``) drives responses with ``rsp_valid`` low and checks that they are ignored, but this mutant was not drawn in the partition's run. That the top cannot tell it apart is reasoning, not a proof.
 
 The project's own checks
