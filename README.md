@@ -76,7 +76,7 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 | `make flat-timing` | flat timing of the top with each partition's netlist and parasitics, at SS and FF, with each port's budget against its slack in every instance |
 | `make views`, `make check-views` | the hand-off views of both levels under `build/views/`, and their check against the routed partition |
 | `make pictures` | layout pictures of both routed levels under `build/pictures/` |
-| `make signoff` | all of the above from a clean checkout (`scripts/signoff_all.sh`) |
+| `make signoff` | both levels to GDS, both full sign-offs, the scan simulation, the target check, flat timing and the four-state reset check, from a clean checkout (`scripts/signoff_all.sh`); the views and pictures are built by their own targets |
 
 ## Testing
 
