@@ -342,7 +342,7 @@ The sums add each level's worst drop, as the project's target check does (``make
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels under ``build/views/`` from their routed databases, ``build/lac_pipe/6_final.odb`` and ``build/orache_lac/6_final.odb`` (``PIPE_DB`` selects another partition database). The views of both levels were last written from copies of runs r27 and r28, whose partition views carry the 48 nm clock pin. ``make`` wrote the partition's abstract and timing models of run r33 for the top's build, and ``make views`` has not been run on r33.
+``make views`` writes the views of both levels under ``build/views/`` from their routed databases, ``build/lac_pipe/6_final.odb`` and ``build/orache_lac/6_final.odb`` (``PIPE_DB`` selects another partition database). The views of run r33 were written by ``make views`` from its final databases.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ Hand-off views
 
 The kit has one extraction rules file with a single corner, so the SS, TT and FF SPEF of a level hold the same parasitics. The model's arcs carry no derate, so you must apply the OCV derates when you time with it. The written SDC needs none of the project's SDC helpers. No LEF abstract or Liberty model of ``orache_lac`` itself is written, so the block is placed from its GDS and timed flat from its netlist, SPEF and SDC.
 
-``make check-views`` reads the views back. It checks that every view exists and that each SPEF names its design, that the abstract's pins match the partition netlist's ports in name, direction and width, that every port of both levels has a budget in both modes, and that no south-edge M5 pin comes within one spacing of a supply strap. It also times the model's port arcs at each corner against the routed partition, and checks that each GDS holds a cell for every master of its netlist, where only the ``fake*`` macros may be empty. An item that fails is reported open, not failed, while the sign-off pending list gives its reason. ``make check-views-fails`` derives bad views from the good ones and must see each of them rejected. Both ran on views written from copies of runs r27 and r28 (record r28_handoff_views). ``make check-views`` passed all 13 items once the check timed the partition from its SPEF view and the model was written without the SDC's port loads, and ``make check-views-fails`` rejected all 16 bad views as expected. The top of run r28 was built on the earlier models, whose clock-to-output arcs were up to 66 ps slow at SS. ``make pictures`` draws both routed levels into ``build/pictures/``.
+``make check-views`` reads the views back. It checks that every view exists and that each SPEF names its design, that the abstract's pins match the partition netlist's ports in name, direction and width, that every port of both levels has a budget in both modes, and that no south-edge M5 pin comes within one spacing of a supply strap. It also times the model's port arcs at each corner against the routed partition, and checks that each GDS holds a cell for every master of its netlist, where only the ``fake*`` macros may be empty. An item that fails is reported open, not failed, while the sign-off pending list gives its reason. ``make check-views-fails`` derives bad views from the good ones and must see each of them rejected. On the views of run r33, ``make check-views`` passed all 13 items, with the partition's Liberty views within 1.0 ps of the routed partition on the port arcs that it times, and ``make check-views-fails`` rejected all 16 bad views as expected (record r33_release_build). The models are written without the SDC's port loads, which had made the clock-to-output arcs of run r27 up to 66 ps slow at SS (record r28_handoff_views). ``make pictures`` draws both routed levels into ``build/pictures/``.
 
 Known misses and estimates
 --------------------------

@@ -138,4 +138,16 @@ The project's own checks
 
 ``scripts/signoff_all.sh`` ended ``2 steps failed: signoff_pipe signoff_top``, the two sign-off verdicts above. ``make budget-report FLAT_RUN=r33`` regenerated the budget table of the integration notes from this flat timing. Every port has positive flat slack in every copy, but four final budgets do not cover their worst copy's flat delay: the ``tx*`` maximum (``tx_data`` of ``u_pipe0``, by 86 ps), the ``req_*`` minimum (``req_config_data`` of ``u_pipe1``, by 48 ps), the ``rst_n`` maximum (``u_pipe2``, by 12 ps) and the ``scan_out*`` maximum (``u_pipe0``, by 98 ps). The partition met each of these ports with room to spare, so the flat paths pass.
 
-Not run on r33: ``signoff run --release`` at either level (both levels have open items, so it cannot pass), ``make views`` and ``make check-views``, and a second draw of DRC windows.
+After the run, ``make views`` and ``make check-views`` ran on r33's final databases at commit 7250dea, with ``make -o`` on the four final databases and streams so that the flow changes committed since 09d51dd did not rebuild them. The views therefore carry the shift constraints' new ``rst_n`` minimum. ``make check-views`` passed all 13 items. The partition's Liberty views match the routed partition within 1.0 ps on the five port arcs at each corner:
+
+::
+
+   clock to output  req_config_data[0]     routed    384.7 ps  model    385.2 ps  difference    0.5 ps
+   clock to output  tx_data[0]             routed    444.8 ps  model    445.8 ps  difference    1.0 ps
+   setup            rsp_template[0]        routed    876.2 ps  model    876.2 ps  difference    0.0 ps
+   hold             rsp_session_index[0]   routed    -76.5 ps  model    -76.5 ps  difference    0.0 ps
+   check_views: 13 items, 13 passed, 0 open, 0 failed
+
+``make check-views-fails`` on the same views rejected all 16 bad views as expected (``run_cases: 16 of 16 cases as expected``).
+
+Not run on r33: ``signoff run --release`` at either level (both levels have open items, so it cannot pass) and a second draw of DRC windows.
