@@ -150,4 +150,19 @@ After the run, ``make views`` and ``make check-views`` ran on r33's final databa
 
 ``make check-views-fails`` on the same views rejected all 16 bad views as expected (``run_cases: 16 of 16 cases as expected``).
 
-Not run on r33: ``signoff run --release`` at either level (both levels have open items, so it cannot pass) and a second draw of DRC windows.
+At commit 8478997, with the shift constraints' ``rst_n`` minimum, the partition's full sign-off on r33's database ends ``SIGNOFF OPEN lac_pipe (not signed off): 24 passed; open: slack, clocks, electrical, goals`` (folder ``build/signoff/lac_pipe_r33b``, ``--record``): hold in ``shift`` passes, and every miss left stands in the pending list. ``signoff run --release`` ran at both levels on r33's databases and ends ``SIGNOFF FAIL``, as it must with open items. The partition's release run failed on slack, clocks, electrical, goals and on the record, whose hold figure (-26.8 ps at 09d51dd) the shift change had moved to -2.7 ps; the record was then written again by the run above. Not run on r33: a second draw of DRC windows.
+
+Run r34: the partition with the tree stage's fix
+------------------------------------------------
+
+Run r34 took r33's placement (``3_place.odb``) through the clock tree, global and detailed route, ECO and fill in a scratch folder at 6 threads, with ``flow/clock.tcl`` of commit 2145e41 and the other stage scripts of 09d51dd. Its full sign-off ran on a copy of its databases at commit 8478997 (folder ``build/signoff/lac_pipe_r34`` of a second checkout), not through ``make``. The detailed route ended at its 32-pass cap with 1 marker, and the ECO's route ended with 0 in 17 passes. The ECO ended with setup +10.2 ps, hold -3.1 ps on 24 endpoints and 6 pins over its slew limit, 581 SLVT cells (2.3%).
+
+::
+
+   FAIL  clocks       pending/slew/*: nothing fails under the pending row lac_pipe:clocks:slew/*: remove the row
+   OPEN  electrical   slew/func/SS: 6 pins over; worst _20848_/A 0.5051 ns (at most 0.32), _20807_/A 0.4049 ns
+   OPEN  slack        hold/func/FF: -0.001824 ns, rsp_template[221] to response_template[221]$_DFF_P_/D; 12 of 11093 endpoints miss
+   OPEN  goals        die_area_um2: 23557 (at most 20000)
+   FAIL  record       hold_slack_ns: -0.001824, recorded as -0.026775
+
+No clock net of r34 is longer than 2.4 times its span, and the clock slew passes, so the tree stage's fix removes that class. Hold in ``shift`` passes. The record check compared with the second checkout's copy of the record, written before the shift change. Hold in ``func`` (the ECO's route taking back a few picoseconds on the response register's inputs) and the slew of the nets that the ECO's fresh route detours remain, in a different place and size from r33, as the two classes vary from run to run. r34 is not the partition of a recorded pair, and the top was not built on it.

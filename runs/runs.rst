@@ -366,3 +366,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - not applicable
      - not applicable
      - scan simulation of 48 chains, target check (10 passed, 1 open) and reset check pass
+   * - r34
+     - ``lac_pipe``
+     - 2145e41's tree stage on r33's placement, scratch folder; sign-off at 8478997 on a copy
+     - full sign-off (SIGNOFF FAIL: only on the met clock row and the record; hold, slew and die area open)
+     - +10.2 (ECO estimate)
+     - 0.00
+     - -1.8 ps at FF in ``func`` (12 endpoints, ``rsp_template``); ``shift`` passes
+     - none (global route)
+     - 1 marker after 32 passes, 0 after the ECO's route (17 passes)
+     - 23,557 um2 die; 6 slew pins, worst 505 ps; clock slew passes

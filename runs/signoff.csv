@@ -10,7 +10,7 @@ lac_pipe,core_area_um2,22404.2
 lac_pipe,die_area_um2,23556.6
 lac_pipe,excepted_endpoints,0
 lac_pipe,exceptions,2
-lac_pipe,hold_slack_ns,-0.026775
+lac_pipe,hold_slack_ns,-0.002731
 lac_pipe,period_ns,0.8889
 lac_pipe,power_mw,76.9325
 lac_pipe,setup_slack_ns,0.008782

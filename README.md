@@ -92,7 +92,7 @@ The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs i
 
 What is not met yet, and known weaknesses. Each miss of a sign-off check stands in `signoff/pending` with its figure.
 
-- The partition's clock slew (run r33). One leaf net of the tree builder has its buffer east of session way 3 and seven of its registers in the channel west of it, so its wire runs round the SRAM, 137 um of M2 and M3 for a span of 32 um, with 140 ps of slew at TT against 60 ps. The tree stage now moves every register that a macro cuts off from its leaf to a leaf on its own side. On r33's placement it moved 10 registers and left none cut off, with no overflow at global route, but it has not been routed yet.
+- The partition's clock slew (run r33). One leaf net of the tree builder has its buffer east of session way 3 and seven of its registers in the channel west of it, so its wire runs round the SRAM, 137 um of M2 and M3 for a span of 32 um, with 140 ps of slew at TT against 60 ps. The tree stage now moves every register that a macro cuts off from its leaf to a leaf on its own side. On r33's placement it moved 10 registers and left none cut off, and the scratch run r34 built with it through routing and ECO passes the clock slew (record r33_release_build), while its hold (-1.8 ps) and slew (6 pins, worst 505 ps) misses stay of the same two classes.
 - The partition's hold (run r33). In `func`, `scan_in[3]` misses by 2.7 ps at FF at the first flop of its chain in the response register, because the ECO's route took back the few picoseconds that its hold repair had left, and no hold repair follows that route. In `shift`, `rst_n` missed by 26.8 ps, because the shift constraints gave it a minimum of 0 while the ECO repairs hold in `func`, where `rst_n` has 95 ps from flat timing (derivation in the Orache-LAC plan, Timing budgets). The shift constraints now keep the 95 ps, and `signoff run --only slack` on r33's database then gives +2.6 ps in `shift`. The earlier miss of run r27 (`rst_n`, -6.2 ps in `func`) is closed by that budget in r33.
 - Slew stays open (run r33: 11 pins, worst 663 ps at `_20857_/A`). Each is the end of a net from the placement buffers at the south end of the west column to the east column, which the ECO's fresh global route sent round the south band: `net3351` grew from 155 um after the detailed route to 263 um for a span of 118 um. r27 left one such pin at 323 ps and run r30 one at 671 ps. A wire length limit before the route (r29), a slew repair on the ECO's global route (r30) and a second ECO round that routes the changed nets among the kept wires (r33, stalled at 483 markers after 7 passes) did not close it, and the last showed that repair does not see these nets, because it estimates them from placement.
 - The top's port skew (run r33): `u_spine.config_data[0]`, the head of the spine's scan chain 35 in the channel between `u_pipe0` and `u_pipe1`, is clocked 47.7 ps before the mean at SS against 44.4 ps, where r28's worst port register was 42 ps from it. It hangs on the outer registers' clock trunk, which the tree stage balanced on placement estimates (-13.5 to +15.5 ps), and no stage balances the outer leaves again on the routed wires, as the ECO does for the clock gates' branches.
