@@ -125,7 +125,6 @@ $(1)/5_repair.inputs: $(1)/5_eco.odb flow/repair.tcl flow/repair_route.tcl flow/
 	$$(record_inputs)
 
 $(1)/5_repair.odb: $(1)/5_repair.inputs $(UNPACKED_LIBS)
-	@rm -f $(1)/5_repair_changed
 	$(4) BLOCK=$(2) BUILD=$(1) REPAIR_ROUND=1 openroad -exit -no_init -threads $(5) -log $(1)/5_repair_1.log flow/repair.tcl > $(1)/5_repair_1.stdout
 	$(4) BLOCK=$(2) BUILD=$(1) REPAIR_ROUND=2 openroad -exit -no_init -threads $(5) -log $(1)/5_repair_2.log flow/repair.tcl > $(1)/5_repair_2.stdout
 	$(4) BLOCK=$(2) BUILD=$(1) openroad -exit -no_init -threads $(5) -log $(1)/5_repair_route.log flow/repair_route.tcl > $(1)/5_repair_route.stdout

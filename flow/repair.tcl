@@ -676,5 +676,4 @@ if {$markers > 0 || [llength $worse] > 0} {
   exit 1
 }
 write_db $output
-close [open $build/5_repair_changed w]
 puts [format "repair: wrote %s in %.1f min" $output [expr {([clock seconds] - $start_time) / 60.0}]]

@@ -10,18 +10,12 @@ set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 set start_time [clock seconds]
 
-# Copy the database through when neither round changed it
-if {![file exists $build/5_repair_changed]} {
-  file copy -force $build/5_repair_2.odb $build/5_repair.odb
-  file mtime $build/5_repair.odb [clock seconds]
-  puts "repair_route: no round changed the database, $build/5_repair_2.odb copied unchanged"
-  exit
-}
-
-# Let the router check every wire, the kept ones among them. The rounds route their new nets
-# among fixed kept wires, and in run r36 the router laid a new M4 segment on a fixed wire of
-# another net without a marker. Sign-off found the short, and this pass on a copy removed it
-# in 6 passes.
+# Let the router check every wire, the kept ones among them. The ECO and the rounds route
+# their new nets among fixed kept wires, and the router does not report what they break. In
+# run r36 it laid a new M4 segment on a fixed wire of another net in the partition, and left an
+# M3 corner-spacing fault in the top's spine after the ECO, both without a marker. Sign-off found
+# them, and this pass on a copy removed the partition's short in 6 passes. The pass runs even
+# when neither round changed the database, because the ECO's routes need it too.
 read_db $build/5_repair_2.odb
 if {[file exists flow/$design/route.tcl]} {
   source flow/$design/route.tcl
