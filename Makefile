@@ -121,13 +121,13 @@ $(1)/5_eco.odb: $(1)/5_eco.inputs $(UNPACKED_LIBS)
 	$(4) BLOCK=$(2) BUILD=$(1) openroad -exit -no_init -threads $(5) -log $(1)/5_eco.log flow/eco.tcl > $(1)/5_eco.stdout
 	@grep "^eco:" $(1)/5_eco.log
 
-$(1)/5_repair.inputs: $(1)/5_eco.odb flow/repair.tcl flow/repair_route.py flow/fixed_wires.tcl flow/routed_wires.tcl flow/fences.tcl flow/views/parasitics.tcl flow/$(2)/eco.tcl $(wildcard flow/$(2)/route.tcl) $(wildcard flow/$(2)/repair.tcl) $(3) FORCE
+$(1)/5_repair.inputs: $(1)/5_eco.odb flow/repair.tcl flow/repair_route.tcl flow/fixed_wires.tcl flow/routed_wires.tcl flow/fences.tcl flow/views/parasitics.tcl flow/$(2)/eco.tcl $(wildcard flow/$(2)/route.tcl) $(3) FORCE
 	$$(record_inputs)
 
 $(1)/5_repair.odb: $(1)/5_repair.inputs $(UNPACKED_LIBS)
 	$(4) BLOCK=$(2) BUILD=$(1) REPAIR_ROUND=1 openroad -exit -no_init -threads $(5) -log $(1)/5_repair_1.log flow/repair.tcl > $(1)/5_repair_1.stdout
 	$(4) BLOCK=$(2) BUILD=$(1) REPAIR_ROUND=2 openroad -exit -no_init -threads $(5) -log $(1)/5_repair_2.log flow/repair.tcl > $(1)/5_repair_2.stdout
-	$(4) BLOCK=$(2) BUILD=$(1) openroad -python -exit -no_init -threads $(5) -log $(1)/5_repair_route.log flow/repair_route.py > $(1)/5_repair_route.stdout
+	$(4) BLOCK=$(2) BUILD=$(1) openroad -exit -no_init -threads $(5) -log $(1)/5_repair_route.log flow/repair_route.tcl > $(1)/5_repair_route.stdout
 	@grep -h "^repair: \(round\|before\|after\|nothing\|wrote\|detailed\|[0-9]* nets\|[0-9]* cells\)\|^repair_route:" $(1)/5_repair_1.log $(1)/5_repair_2.log $(1)/5_repair_route.log
 
 $(1)/6_final.inputs: $(1)/5_repair.odb flow/finish.tcl $(3) FORCE
