@@ -400,7 +400,7 @@ The link registers in the channels between the outer and the inner partitions ca
 Post-route repair
 -----------------
 
-The ECO's own route takes back a few picoseconds of the hold that it repaired and can detour a long net round the SRAM row, and nothing after that route repaired them up to run r35. A repair stage therefore follows the ECO (``flow/repair.tcl``). On the routed wires it swaps the cells of each hold path below 1 ps at FF to a slower cell of the same width while setup through the cell keeps 10 ps, and it splits each net over the slew limit with a buffer on the net's routed path, off the macros. It legalizes only the new cells and routes only the changed nets among the kept wires, which are marked fixed. It runs twice, because the wires that one round adds can slow a neighbour in the same bundle past the limit. A detailed route over every wire follows the two rounds and stops the stage on any marker, because in run r36 the router laid a new segment on a fixed wire of another net without reporting it, and sign-off found the short. That route runs even when neither round changes anything, as at the top, whose ECO routes its own changes among fixed kept wires in the same way and left an unreported M3 corner-spacing fault in the spine of run r36.
+The ECO's own route takes back a few picoseconds of the hold that it repaired and can detour a long net round the SRAM row, and nothing after that route repaired them up to run r35. A repair stage therefore follows the ECO (``flow/repair.tcl``). On the routed wires it swaps the cells of each hold path below 1 ps at FF to a slower cell of the same width while setup through the cell keeps 10 ps, and it splits each net over the slew limit with a buffer on the net's routed path, off the macros. It legalizes only the new cells and routes only the changed nets among the kept wires, which are marked fixed. It runs twice, because the wires that one round adds can slow a neighbour in the same bundle past the limit. A detailed route over every wire follows the two rounds and stops the stage on any marker, because in run r36 the router laid a new segment on a fixed wire of another net without reporting it, and sign-off found the short. That route runs even when neither round changes anything, as at the top, whose ECO routes its own changes among fixed kept wires in the same way and left an M3 corner-spacing fault in the spine of run r36 (an 18 by 5 nm gap between ``req_config_data[186]`` and ``scan_enable_484``). The router's own check reports that gap under the technology's 20 nm corner rule, but not on a fixed wire. On a copy of r36's top the closing route found 114 markers that the ECO's route had not reported, this gap among them, and removed them in six passes (42 minutes at 6 threads). In run r38 the top's closing route found 117 and removed them in four passes.
 
 Power
 -----
