@@ -3,6 +3,8 @@ Orache-LAC design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second review of the plan added DR-12 and DR-13. Each finding was shown with a concrete failing case. The plan was changed as stated, and each row names the test or run that covers it. The bench cases, the four-state reset simulation and the placement checks run in CI. The partition has since been through its clock tree, routing and full sign-off (run r07): its SRAM clocks came out between 0 and 45 ps after their registers rather than 50 ps ahead, with 2,372 hold buffers after the tree (DR-11), and its IR drop of 1.07% misses its 0.5% share (DR-9). The top was routed in run r13. Its detailed route reported no pin access fault at the template macros (DR-1), and left 10 markers, all at the partitions' link edges. Its IR drop of 5.44% misses the top's 2.5% share (DR-9). Hold repair added 5,771 buffers after the tree and 1,588 after global route, of which only a handful reached the template inputs, while most went to scan inputs (DR-11, counted in run r10). In runs r15 and r16 the partition's SRAM clocks were hung on higher tree levels to land 50 ps ahead. Once routed globally, that made the register tree 200 ps late, so the partition is back on the plan of run r07 (pins 2 ps ahead to 15 ps behind, 4,381 hold buffers after the tree with the final budgets), and DR-11 stays open in the partition.
 
+The final design is run r38 (commit 4d80f80). On it were run the bench cases of every row (in the sign-off's bench and gate-level runs at both levels), the four-state reset simulation, the floorplan and target checks, the top's detailed route (no access point error, DR-1), the macros check of both levels (DR-2), the round trip check (DR-5), the IR check of both levels and their sum (DR-9), the first global route without overflow (DR-10) and hold at FF at both levels (DR-11). The Murphi models (DR-4) run outside CI and were not run again on it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -66,7 +68,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - At about five buffers for each fakeram input, hold repair would add some 5,300 buffers on the template inputs and 4,300 in each pipe, none of them in the size budget.
      - minor
      - SRAM clock pins join the register tree about 50 ps ahead of their drivers, the template write bus is buffered once before its fan-out, and the utilization leaves room for the rest.
-     - hold buffer count after clock tree synthesis in the run records (r07, r10, r16, r18, r24), hold at FF in sign-off; in run r24 the partition's macro clock feed brings its SRAM and register file clocks within -4 to +13 ps of their target 50 ps ahead at the tree stage (1,360 HB4xp67 cells after the tree), and on the routed partition of run r27 27 to 58 ps ahead of the registers' mean at SS (23 to 45 ps at FF); its full sign-off of run r27 has hold at -6.2 ps on one input port (rst_n) and passes in shift mode; in run r33, rebuilt by ``make signoff`` from an empty build folder, the macro feeds came -3.6 to +13.9 ps from their targets at the tree stage with 1,391 hold cells after the tree, and the full sign-off misses hold by 2.7 ps at ``scan_in[3]`` in ``func`` and by 26.8 ps at ``rst_n`` in ``shift``; in run r35, at commit eb4ee60, 1,389 hold cells follow the tree, ``shift`` passes hold (+1.6 ps) and ``func`` misses by 14.2 ps at SS and 5.4 ps at FF at ``scan_in[4]``, left by the ECO's route; in run r37 the post-route repair stage closes it, and the partition's sign-off passes hold at every corner (+1.1 ps at FF)
+     - hold buffer count after clock tree synthesis in the run records (r07, r10, r16, r18, r24), hold at FF in sign-off; in run r24 the partition's macro clock feed brings its SRAM and register file clocks within -4 to +13 ps of their target 50 ps ahead at the tree stage (1,360 HB4xp67 cells after the tree), and on the routed partition of run r27 27 to 58 ps ahead of the registers' mean at SS (23 to 45 ps at FF); its full sign-off of run r27 has hold at -6.2 ps on one input port (rst_n) and passes in shift mode; in run r33, rebuilt by ``make signoff`` from an empty build folder, the macro feeds came -3.6 to +13.9 ps from their targets at the tree stage with 1,391 hold cells after the tree, and the full sign-off misses hold by 2.7 ps at ``scan_in[3]`` in ``func`` and by 26.8 ps at ``rst_n`` in ``shift``; in run r35, at commit eb4ee60, 1,389 hold cells follow the tree, ``shift`` passes hold (+1.6 ps) and ``func`` misses by 14.2 ps at SS and 5.4 ps at FF at ``scan_in[4]``, left by the ECO's route; in run r37 the post-route repair stage closes it, and the partition's sign-off passes hold at every corner (+1.1 ps at FF); run r38 keeps r37's partition and passes hold at every corner at both levels (+1.1 ps in the partition and +2.7 ps at the top at FF), with 2,375 hold cells after the top's tree, and the top's template macros are clocked 48 to 59 ps later than their target at its tree stage
    * - DR-12
      - A subscriber on an untagged access port could send an untagged 0x88B5 frame that the pipe took as a configuration command. One such frame rewrites a template in all four copies and redirects a whole tunnel.
      - serious

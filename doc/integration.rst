@@ -3,16 +3,16 @@ Orache-LAC integration notes
 
 Orache-LAC is one L2TP access concentrator engine of the BNG ASIC. It is delivered as the hardened block ``orache_lac`` in ASAP7 at 1.125 GHz, with four copies of the pipe partition ``lac_pipe`` stacked north to south around a spine of top-level logic, and it runs on the single clock ``clk``. Ingress from the MAC cluster enters on the west edge, and egress toward the traffic manager leaves on the east edge. The behaviour at the ports is given in the Orache-LAC interface, and the structure, floorplan and budgets in the Orache-LAC plan.
 
-The latest routed pair is run r35, which ``make signoff`` built from an empty build folder at commit eb4ee60: the partition, its views, and the top on those views. Neither level is signed off. The partition's full sign-off ends SIGNOFF OPEN, with hold, 14 slew pins and its die-area goal open, and its clock slew now passes. The top's full sign-off ends SIGNOFF FAIL on the clock slew of one template capture register (85.7 ps against 60 ps) and the clock skew of one port register (46.6 ps against 44.4 ps), with the partition's verdict and its own die-area goal open. Flat timing of both levels together passes on this pair at SS and FF. Every open item is given under Known misses and estimates.
+The latest routed pair is run r38, which ``make signoff`` built at commit 4d80f80 in a build folder that held the earlier runs' stages, so that only the stages whose inputs had changed ran again: the partition's post-route repair stage, its views, and the whole top on those views. Neither level is signed off, and both miss only what the pending list gives. The partition's full sign-off ends SIGNOFF OPEN on its die-area goal alone. The top's ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition. Flat timing of both levels together passes on this pair at SS and FF. Every open item is given under Known misses and estimates.
 
 Floorplan
 ---------
 
-.. image:: ../runs/r35_orache_lac_final.png
+.. image:: ../runs/r38_orache_lac_final.png
    :width: 160
-   :alt: orache_lac as routed in run r35, four partitions stacked north to south around the spine, whose four template macros stand in one row
+   :alt: orache_lac as routed in run r38, four partitions stacked north to south around the spine, whose four template macros stand in one row
 
-The routed top of run r35 is 224.64 x 572.40 um. The partition is one build of 213.84 x 110.16 um with a core of 211.68 x 105.84 um (run r35). It is drawn with the spine below it and placed four times, so that its south edge faces the spine in every placement. The spine lies between ``u_pipe1`` and ``u_pipe2``, and the channels between the blocks are 10 um wide, against 12 um at most.
+The routed top of run r38 is 224.64 x 572.40 um. The partition is one build of 213.84 x 110.16 um with a core of 211.68 x 105.84 um (run r38). It is drawn with the spine below it and placed four times, so that its south edge faces the spine in every placement. The spine lies between ``u_pipe1`` and ``u_pipe2``, and the channels between the blocks are 10 um wide, against 12 um at most.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +62,9 @@ Pipes 0 and 1 lie north of the spine and pipes 2 and 3, mirrored, south of it.
 
 The clock pin is in the middle of the south edge, and ``rst_n`` and the scan pins stand beside the requests. The clock pin is one M5 track wide (24 nm). The 48 nm pin of run r27 was read as drawn M5 by the top's DRC and gave 2 markers of M5.W.3 in run r28, because M5 may not be drawn at an even multiple of its minimum width, and the top of run r35, built with the narrow pin, has no DRC marker in its sampled windows.
 
-The partition uses M1 to M5 (no net above M5 in run r35) and has no obstruction above M5 and no feedthroughs. Its supply pins ``VDD`` and ``VSS`` are its M5 straps. The top's signals use M1 to M7, and M8 and M9 carry only the supply mesh (run r35).
+The partition uses M1 to M5 (no net above M5 in run r38) and has no obstruction above M5 and no feedthroughs. Its supply pins ``VDD`` and ``VSS`` are its M5 straps. The top's signals use M1 to M7, and M8 and M9 carry only the supply mesh (run r38).
 
-The specification's die area goals are 20,000 um2 for the partition and 120,000 um2 for the top. Neither is met, with 23,557 um2 and 128,584 um2 (run r35). The partition also starts at 43.8% utilization against the specification's 53%, and it is 46.6% used once routed (run r35). Every outline at 53% (a core of 176.04 x 103.68 um) overflowed its global route in runs r14 and r31, so the present outline is kept until a smaller one routes. The top narrows with the partition, so keep room for the present size.
+The specification's die area goals are 20,000 um2 for the partition and 120,000 um2 for the top. Neither is met, with 23,557 um2 and 128,584 um2 (run r38). The partition also starts at 43.8% utilization against the specification's 53%, and it is 46.6% used once routed (run r38). Every outline at 53% (a core of 176.04 x 103.68 um) overflowed its global route in runs r14 and r31, so the present outline is kept until a smaller one routes. The top narrows with the partition, so keep room for the present size.
 
 Ports
 -----
@@ -138,7 +138,7 @@ The requests' flat hold delay came to -112 ps in ``u_pipe1`` (run r28), because 
 
 ``rst_n`` got a minimum of its own. In the sign-off of run r27 its hold missed by 6.2 ps at FF with the -35 ps minimum, while its setup had only 7.0 ps to spare at SS, and every delay that can be added inside the partition costs more at SS than it gains at FF. The -35 ps rule counts only the clock spread at the clock pin, but the top's reset register reaches each copy over a long wire and a port buffer. The minimum is therefore the flat hold delay of ``rst_n`` less 10 ps, 95 ps from the 105 ps of run r13 (156 ps in run r28). The maximum is the flat delay of 568 ps in ``u_pipe1`` (run r28) plus 20 ps, 590 ps. The partition of run r35 was built under these budgets, and its ``rst_n`` path passes hold in both modes, by 71.5 ps at FF.
 
-Flat timing of run r35 reads both sign-offs' netlists and parasitics, with r35's partition in all four copies, at SS for setup and FF for hold. It passes, with a worst setup slack of +9.2 ps and a worst hold slack of +2.7 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports is below, in ps.
+Flat timing of run r38 reads both sign-offs' netlists and parasitics, with r38's partition in all four copies, at SS for setup and FF for hold. It passes, with a worst setup slack of +12.6 ps and a worst hold slack of +2.4 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports is below, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -149,29 +149,29 @@ Flat timing of run r35 reads both sign-offs' netlists and parasitics, with r35's
      - hold at FF, inputs
      - hold at FF, outputs
    * - ``u_pipe0``
-     - 66.8 (``rsp_template``)
-     - 24.8 (``scan_out``)
-     - 13.9 (``rx_data``)
-     - 37.1 (``req_tunnel``)
+     - 72.5 (``rx_bytes``)
+     - 28.4 (``scan_out``)
+     - 18.0 (``rx_data``)
+     - 16.5 (``req_tunnel``)
    * - ``u_pipe1``
-     - 50.8 (``rx_bytes``)
-     - 73.0 (``scan_out``)
-     - 25.8 (``rx_data``)
-     - 22.0 (``req_config_data``)
+     - 50.0 (``rx_bytes``)
+     - 74.7 (``scan_out``)
+     - 29.6 (``rx_data``)
+     - 19.8 (``req_config_data``)
    * - ``u_pipe2``
-     - 47.5 (``rx_bytes``)
-     - 76.0 (``scan_out``)
-     - 27.6 (``rx_data``)
-     - 28.6 (``req_config_data``)
+     - 48.7 (``rx_bytes``)
+     - 74.0 (``scan_out``)
+     - 30.6 (``rx_data``)
+     - 31.1 (``req_config_data``)
    * - ``u_pipe3``
-     - 40.5 (``rx_bytes``)
-     - 37.3 (``scan_out``)
-     - 36.4 (``rx_data``)
-     - 17.2 (``req_config_data``)
+     - 41.8 (``rx_bytes``)
+     - 34.9 (``scan_out``)
+     - 39.4 (``rx_data``)
+     - 5.4 (``req_config_data``)
 
-``rst_n`` itself has 188 ps or more of flat setup slack and 165 ps or more of hold slack in every copy (run r35).
+``rst_n`` itself has 129 ps or more of flat setup slack and 166 ps or more of hold slack in every copy (run r38).
 
-The next section is generated by ``make budget-report`` (``scripts/budget_report.py``) from the flat timing of run r35, and is not edited by hand. Two final budgets do not cover their worst copy's flat delay there, although every flat slack is positive. The ``scan_out*`` maximum falls 95 ps short in ``u_pipe0``, and the ``req_*`` minimum falls 55 ps short in ``u_pipe1`` (the requests' case above). The partition met these ports with room to spare, which the flat paths show.
+The next section is generated by ``make budget-report`` (``scripts/budget_report.py``) from the flat timing of run r38, and is not edited by hand. Three final budgets do not cover their worst copy's flat delay there, although every flat slack is positive. The ``scan_out*`` maximum falls 92 ps short in ``u_pipe0``, the ``req_*`` minimum 61 ps short in ``u_pipe1`` (the requests' case above) and the ``rst_n`` maximum 37 ps short in ``u_pipe0``. The partition met these ports with room to spare, which the flat paths show.
 
 .. include:: budget_table.rst
 
@@ -189,52 +189,52 @@ Drive ``clk`` with the chip's 1.125 GHz clock. Inside the block one root buffer 
      - FF
      - run
    * - ``orache_lac`` mean register arrival from ``clk``
-     - 655.7
-     - 491.6
-     - 396.3
-     - r35, sign-off
+     - 668.7
+     - 503.4
+     - 407.2
+     - r38, sign-off
    * - ``orache_lac`` port skew (limit 44.4)
-     - 46.6
-     - 39.8
-     - 35.7
-     - r35, sign-off
+     - 33.8
+     - 29.2
+     - 28.7
+     - r38, sign-off
    * - ``lac_pipe`` mean register arrival, alone
-     - 309.7
-     - 237.1
-     - 195.9
-     - r35, sign-off
+     - 315.6
+     - 242.2
+     - 200.5
+     - r38, sign-off
    * - ``lac_pipe`` insertion delay in its views
-     - 284.1
-     - 221.6
-     - 185.3
-     - r35, views for the top
+     - 290.3
+     - 226.9
+     - 190.1
+     - r38, views for the top
    * - ``lac_pipe`` port skew (limit 44.4)
-     - 33.5
-     - 31.3
-     - 30.3
-     - r35, sign-off
+     - 35.1
+     - 32.8
+     - 31.6
+     - r38, sign-off
    * - partition clock pins, late arrival
-     - 348.7 to 385.3
+     - 353.6 to 387.4
      - not measured
-     - 202.0 to 224.5
-     - r35, flat
+     - 205.7 to 227.2
+     - r38, flat
    * - clock spread, late less early, at a copy's clock pin
-     - 41.6 to 44.8
+     - 41.9 to 45.0
      - not measured
-     - 23.4 to 25.5
-     - r35, flat
+     - 23.8 to 25.8
+     - r38, flat
    * - partitions' mean register arrival
-     - 615.1 to 650.1
+     - 626.2 to 658.4
      - not measured
-     - 376.1 to 397.5
-     - r35, flat
+     - 384.5 to 404.9
+     - r38, flat
    * - spine's mean after a partition's mean
-     - 5.6 to 40.6
+     - 10.3 to 42.5
      - not measured
-     - -1.2 to 20.2
-     - r35, flat
+     - 2.3 to 22.7
+     - r38, flat
 
-Sign-off also gives a tree skew of 127.0 ps for the top and 136.4 ps for the partition (run r35), without naming the corner, and a clock slew at TT of 85.7 ps for the top and 27.5 ps for the partition against 60 ps. The top's figure comes from one template capture register that the tree builder hung on a trunk net round its macro. The partition's clock slew passes because its tree stage moves registers that a macro cuts off from their leaf to a leaf on their side (10 registers in run r35). The top's port skew misses at SS by 2.2 ps at one spine register, ``u_spine.config_data[9]``. The insertion delay in the views is taken without the port driver and the OCV derates of the partition's constraints, which the partition's sign-off applies. In flat timing ``u_pipe0`` is the latest copy and ``u_pipe3`` the earliest, with 36.6 ps between their clock pins at SS, so the spine's registers run up to 40.6 ps after ``u_pipe3``'s. The spread at ``u_pipe0``'s clock pin at FF, 25.5 ps, is 1.5 ps over the 24 ps that the -35 ps minimum allows for, and that copy's inputs still hold by 13.9 ps.
+Sign-off also gives a tree skew of 69.9 ps for the top and 137.8 ps for the partition (run r38), without naming the corner, and a clock slew at TT of 44.1 ps for the top and 27.5 ps for the partition against 60 ps. Inside the partition the latest registers are the 29 way-2 session and tunnel registers of the lookup, about 120 ps after the mean at SS, which setup and hold allow. The top's tree stage moves every register that the tree builder hangs on a trunk net to a leaf of its root (2 in run r38), and its ECO delays the outer clock leaves on the extracted wires (62 stages on 25 leaves), which brought the port skew from 46.6 ps in run r35 to 33.8 ps. The insertion delay in the views is taken without the port driver and the OCV derates of the partition's constraints, which the partition's sign-off applies. In flat timing ``u_pipe0`` is the latest copy and ``u_pipe3`` the earliest, with 33.8 ps between their clock pins at SS, so the spine's registers run up to 42.5 ps after ``u_pipe3``'s. The spread at ``u_pipe0``'s clock pin at FF, 25.8 ps, is 1.8 ps over the 24 ps that the -35 ps minimum allows for, and that copy's inputs still hold by 18.0 ps.
 
 Reset
 -----
@@ -273,14 +273,14 @@ Scan
      - 8
      - 32 to 39
 
-That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so apply a reset after a shift before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r35). ``make scan-sim`` passed all 48 chains of the routed partition and top of run r35.
+That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so apply a reset after a shift before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r38). ``make scan-sim`` passed all 48 chains of the routed partition and top of run r38.
 
 Spine links
 -----------
 
 Each partition sends 105 bits to the spine and receives 284 on its south edge. The spine holds the input register of each request link and two output stages of each response link. The partition's request register loads in cycle 7 of a frame and its response register in cycle 13, so the round trip is 6 cycles for every pipe, against the 8 that the specification allows.
 
-Placement puts some spine registers outside the band between the inner partitions (110 north and 180 south of it in run r35). They are fed from a clock trunk of their own along the west strip and the outer channels, and at the tree stage of run r35 they came -14.3 to +10.1 ps from the spine's mean at SS and -13.7 to +6.5 ps at FF. No stage has been added to any link. If the outer links miss timing, both output stages can be held in the channels as relay registers. The round trip then stays at 6 cycles and the partition does not change, and a channel can grow from 10 to 12 um to hold them. Adding a stage instead would move the partition's response register, which needs a new partition build. In the flat timing of run r35 the outer copies' ``rsp_*`` inputs have 66.8 ps or more of setup slack, so this build needs no relay.
+Placement puts some spine registers outside the band between the inner partitions (110 north and 180 south of it in run r38). They are fed from a clock trunk of their own along the west strip and the outer channels, and at the tree stage of run r35 they came -14.3 to +10.1 ps from the spine's mean at SS and -13.7 to +6.5 ps at FF. No stage has been added to any link. If the outer links miss timing, both output stages can be held in the channels as relay registers. The round trip then stays at 6 cycles and the partition does not change, and a channel can grow from 10 to 12 um to hold them. Adding a stage instead would move the partition's response register, which needs a new partition build. In the flat timing of run r38 the outer copies' ``rsp_*`` inputs have 107 ps or more of setup slack, so this build needs no relay.
 
 Supplies
 --------
@@ -305,44 +305,44 @@ The specification's static drop limit of 3% per rail is shared between the level
      - 0.5%
      - 0.43% (2.99 mV)
      - ``clkbuf_macro_2_2`` (18.9, 105.6)
-     - r35
+     - r38
    * - ``lac_pipe``
      - VSS
      - 0.5%
      - 0.35% (2.48 mV)
      - ``clkbuf_feed_2_tap`` (108.2, 21.6)
-     - r35
+     - r38
    * - ``orache_lac``
      - VDD
      - 2.5%
      - 1.88% (13.1 mV)
      - over ``u_pipe1`` (91.5, 404.2)
-     - r35
+     - r38
    * - ``orache_lac``
      - VSS
      - 2.5%
      - 1.60% (11.2 mV)
      - over ``u_pipe1`` (91.3, 404.2)
-     - r35
+     - r38
    * - both added
      - VDD
      - 3%
      - 2.30%
      - sum of the two worst figures
-     - r35
+     - r38
    * - both added
      - VSS
      - 3%
      - 1.95%
      - sum of the two worst figures
-     - r35
+     - r38
 
-The sums add each level's worst drop, as the project's target check does (``make check-targets`` on run r35: 2.304% VDD and 1.954% VSS, both passed).
+The sums add each level's worst drop, as the project's target check does (``make check-targets`` on run r38: 2.304% VDD and 1.955% VSS, both passed).
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels under ``build/views/`` from their routed databases, ``build/lac_pipe/6_final.odb`` and ``build/orache_lac/6_final.odb`` (``PIPE_DB`` selects another partition database). The views of run r33 were written by ``make views`` from its final databases. ``make views`` was not run for r35, so the views and the view checks below are still those of run r33.
+``make views`` writes the views of both levels under ``build/views/`` from their routed databases, ``build/lac_pipe/6_final.odb`` and ``build/orache_lac/6_final.odb`` (``PIPE_DB`` selects another partition database). The views of run r38 were written by ``make views`` from its final databases.
 
 .. list-table::
    :header-rows: 1
@@ -366,14 +366,14 @@ Hand-off views
 
 The kit has one extraction rules file with a single corner, so the SS, TT and FF SPEF of a level hold the same parasitics. The model's arcs carry no derate, so you must apply the OCV derates when you time with it. The written SDC needs none of the project's SDC helpers. No LEF abstract or Liberty model of ``orache_lac`` itself is written, so the block is placed from its GDS and timed flat from its netlist, SPEF and SDC.
 
-``make check-views`` reads the views back. It checks that every view exists and that each SPEF names its design, that the abstract's pins match the partition netlist's ports in name, direction and width, that every port of both levels has a budget in both modes, and that no south-edge M5 pin comes within one spacing of a supply strap. It also times the model's port arcs at each corner against the routed partition, and checks that each GDS holds a cell for every master of its netlist, where only the ``fake*`` macros may be empty. An item that fails is reported open, not failed, while the sign-off pending list gives its reason. ``make check-views-fails`` derives bad views from the good ones and must see each of them rejected. On the views of run r33, ``make check-views`` passed all 13 items, with the partition's Liberty views within 1.0 ps of the routed partition on the port arcs that it times, and ``make check-views-fails`` rejected all 16 bad views as expected (record r33_release_build). The models are written without the SDC's port loads, which had made the clock-to-output arcs of run r27 up to 66 ps slow at SS (record r28_handoff_views). ``make pictures`` draws both routed levels into ``build/pictures/``.
+``make check-views`` reads the views back. It checks that every view exists and that each SPEF names its design, that the abstract's pins match the partition netlist's ports in name, direction and width, that every port of both levels has a budget in both modes, and that no south-edge M5 pin comes within one spacing of a supply strap. It also times the model's port arcs at each corner against the routed partition, and checks that each GDS holds a cell for every master of its netlist, where only the ``fake*`` macros may be empty. An item that fails is reported open, not failed, while the sign-off pending list gives its reason. ``make check-views-fails`` derives bad views from the good ones and must see each of them rejected. On the views of run r38, ``make check-views`` passed all 13 items, with the partition's Liberty views within 1.3 ps of the routed partition on the port arcs that it times at each corner, and ``make check-views-fails`` rejected all 16 bad views as expected (record r38_signoff_build). The models are written without the SDC's port loads, which had made the clock-to-output arcs of run r27 up to 66 ps slow at SS (record r28_handoff_views). ``make pictures`` draws both routed levels into ``build/pictures/``.
 
 Known misses and estimates
 --------------------------
 
 The kit's SRAM Liberty views are typical-only, so sign-off derates them by 10%, and every timing figure that rests on them, which is every figure here, is an estimate. The macro powers for IR come from abstract models and are estimates too. The kit's ``fakeram_256x128``, ``fakeregfile_64x64`` and ``fakeram7_64x256`` have no layout, so the GDS holds them as empty cells, and sign-off's DRC takes them as their LEF pins. The project simulates them with behavioural models of its own. You must replace them with real memories of the same size and pin positions, then extract and time again.
 
-Run r35 left the misses below. Every one stands in the sign-off pending list, except the partition's hold and slew, which the repair stage closed in runs r36 and r37 (see the end of this section).
+Run r38 leaves the misses below, and each stands in the sign-off pending list. Every other check of both levels passes: setup (+1.4 ps in the partition, +12.6 ps at the top), hold (+1.1 ps and +2.7 ps at FF), slew, clocks, routing, DRC, LVS and IR drop. The DRC deck ran on a sample of windows, 53 of 264 in the partition and 267 of 1,334 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -383,47 +383,25 @@ Run r35 left the misses below. Every one stands in the sign-off pending list, ex
      - figure
      - limit
      - run
-   * - hold at SS and FF
-     - ``lac_pipe``
-     - -14.2 ps at SS and -5.4 ps at FF in ``func``, from ``scan_in[4]`` to the scan input of ``response_template[194]``. One of 11,093 endpoints misses at SS and 22 miss at FF, 21 of them ``rx_data`` inputs by 2.8 ps or less. ``shift`` passes (+1.6 ps).
-     - 0
-     - r35
-   * - slew at SS
-     - ``lac_pipe``
-     - 14 pins over, worst 635.5 ps at ``_20837_/A``
-     - 320 ps
-     - r35
    * - die area
      - ``lac_pipe``
      - 23,557 um2
      - 20,000 um2
-     - r35
+     - r38
    * - utilization
      - ``lac_pipe``
      - 43.8% at the start
      - 53%
-     - r35 (53% overflowed in r14 and r31)
-   * - clock slew at TT
-     - ``orache_lac``
-     - 85.7 ps at ``u_spine.g_pipe[1].capture_template[205]``, a template capture register that the tree builder hung on a trunk net, 1 of 5,766 pins
-     - 60 ps
-     - r35
-   * - port skew at SS
-     - ``orache_lac``
-     - 46.6 ps at ``u_spine.config_data[9]``, 1 of 17 port registers
-     - 44.4 ps
-     - r35
+     - r38 (53% overflowed in r14 and r31)
    * - levels
      - ``orache_lac``
      - the partition is not signed off
      - every level signed off
-     - r35
+     - r38
    * - die area
      - ``orache_lac``
      - 128,584 um2
      - 120,000 um2
-     - r35
+     - r38
 
-Setup, hold, slew, routing, DRC, LVS and IR drop of the top pass (run r35), and the partition passes every check but those above, its clock check included. The DRC deck ran on a sample of windows, 53 of 264 in the partition and 267 of 1,334 at the top. Inside the partition the SRAM and register file clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps at FF (run r27, not measured on r35), against the plan's 50 ps, and the template write bus does not yet get its hold cells once before it fans out to the four copies. The scan shift simulation, the target check, flat timing and the reset check pass on run r35, with the starting utilization left open.
-
-Three changes to the flow came after commit eb4ee60: a post-route repair stage (``flow/repair.tcl``) that repairs hold and slew on the ECO's routed database at both levels, the balance of the outer clock leaves in the top's ECO, and a step in the top's tree stage that moves every register hung on a trunk net to a leaf that no macro cuts off. They address the partition's hold and slew and the top's clock slew and port skew, but no pair built by ``make signoff`` carries them yet. Run r36 built the partition with the repair stage on r35's stages. Its sign-off passed setup, hold and slew at every corner, and failed on one M4 short between ``net3419`` and ``net7312`` in routing and LVS, which the stage's router did not report. Run r37 added a closing detailed route over every wire to the stage, which removed the short. Its partition is SIGNOFF OPEN on the die-area goal alone, with setup +1.4 ps at SS, hold +1.1 ps at FF and the worst slew 316 ps. Its views were not built, and no top has been built on it yet, so the tables above still describe r35's pair. A top built by make with the two clock fixes on r36's partition views passes port skew (31.7 ps at SS) and clock slew (46.4 ps at TT), and fails on one M3 corner-spacing marker in the spine that its ECO's route did not report.
+The partition's setup and hold margins are thin: +1.4 ps of setup at SS and +1.1 ps of hold at FF after the post-route repair stage, which took 5.7 ps of setup from the ECO's database. Inside the partition the SRAM and register file clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps at FF (run r27, not measured since), against the plan's 50 ps, and the spine's template macros are clocked 48 to 59 ps later than their target at the top's tree stage (run r38). The template write bus does not yet get its hold cells once before it fans out to the four copies. The scan shift simulation, the target check, flat timing and the reset check pass on run r38, with the starting utilization left open.

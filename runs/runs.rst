@@ -436,3 +436,33 @@ Every run that decided something has a record beside this table. Slacks are at t
      - none (global route)
      - 0 markers in 6 passes, 0 after the ECO's route; sign-off finds 1 M3 corner-spacing marker; LVS passes
      - 128,584 um2 die; port skew 31.7 ps at SS, clock slew 46.4 ps at TT
+   * - r38
+     - ``lac_pipe``
+     - 4d80f80, ``make signoff`` on r37's stages; only the repair stage reran, byte for byte equal to r37's
+     - full sign-off (SIGNOFF OPEN: die area only); ``--release`` FAIL on goals alone
+     - +1.4 (sign-off, SS)
+     - 0.00
+     - +1.1 ps at FF (sign-off)
+     - not applicable (the ECO's global route as r35)
+     - 0 markers after the closing route; routing, DRC (53 of 264 windows) and LVS pass
+     - 23,557 um2 die; no slew pin over 320 ps
+   * - r38 top
+     - ``orache_lac``
+     - 4d80f80, ``make signoff`` on r38's partition views, from the floorplan; sign-off again at 81e97e0 with the met rows of r36's marker removed
+     - full sign-off (SIGNOFF OPEN: levels and die area); ``--release`` FAIL on levels and goals
+     - +12.6 (sign-off, SS)
+     - 0.00
+     - +2.7 ps at FF; 2,375 hold cells after the tree
+     - none (global route)
+     - 0 markers in 6 passes; the closing route found 117 that the ECO's route had not reported and removed them; routing, DRC (267 of 1,334 windows) and LVS pass
+     - 128,584 um2 die; port skew 33.8 ps at SS, clock slew 44.1 ps at TT
+   * - r38 flat
+     - both
+     - 4d80f80, ``make flat-timing`` on the two r38 sign-offs
+     - flat timing at SS and FF, PASS
+     - +12.6 (design), +28.4 through the ports
+     - 0.00
+     - +2.4 ps (design), +5.4 ps through the ports
+     - not applicable
+     - not applicable
+     - scan simulation of 48 chains, target check (10 passed, 1 open), reset check, ``make check-views`` (13 items) and ``make check-views-fails`` (16 cases) pass
