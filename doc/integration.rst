@@ -3,14 +3,14 @@ Orache-LAC integration notes
 
 Orache-LAC is one L2TP access concentrator engine of the BNG ASIC. It is delivered as the hardened block ``orache_lac`` in ASAP7 at 1.125 GHz, with four copies of the pipe partition ``lac_pipe`` stacked north to south around a spine of top-level logic, and it runs on the single clock ``clk``. Ingress from the MAC cluster enters on the west edge, and egress toward the traffic manager leaves on the east edge. The behaviour at the ports is given in the Orache-LAC interface, and the structure, floorplan and budgets in the Orache-LAC plan.
 
-The latest routed pair is run r38, which ``make signoff`` built at commit 4d80f80 in a build folder that held the earlier runs' stages, so that only the stages whose inputs had changed ran again: the partition's post-route repair stage, its views, and the whole top on those views. Neither level is signed off, and both miss only what the pending list gives. The partition's full sign-off ends SIGNOFF OPEN on its die-area goal alone. The top's ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition. Flat timing of both levels together passes on this pair at SS and FF. Every open item is given under Known misses and estimates.
+This is release 1.0, at commit 1217c4e. Run r39 built it with ``make signoff`` from an empty build folder, and its databases are equal byte for byte to those of run r38, so the figures below that name r38 hold for the release too. Neither level is signed off, and both miss only what the pending list gives. The partition's full sign-off ends SIGNOFF OPEN on its die-area goal alone. The top's ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, and ``signoff run --release`` fails at both levels on those items. Flat timing of both levels together passes on this pair at SS and FF. Every open item is given under Known misses and estimates.
 
 Floorplan
 ---------
 
-.. image:: ../runs/r38_orache_lac_final.png
+.. image:: ../runs/r39_orache_lac_final.png
    :width: 160
-   :alt: orache_lac as routed in run r38, four partitions stacked north to south around the spine, whose four template macros stand in one row
+   :alt: orache_lac as routed in run r39, four partitions stacked north to south around the spine, whose four template macros stand in one row
 
 The routed top of run r38 is 224.64 x 572.40 um. The partition is one build of 213.84 x 110.16 um with a core of 211.68 x 105.84 um (run r38). It is drawn with the spine below it and placed four times, so that its south edge faces the spine in every placement. The spine lies between ``u_pipe1`` and ``u_pipe2``, and the channels between the blocks are 10 um wide, against 12 um at most.
 

@@ -466,3 +466,33 @@ Every run that decided something has a record beside this table. Slacks are at t
      - not applicable
      - not applicable
      - scan simulation of 48 chains, target check (10 passed, 1 open), reset check, ``make check-views`` (13 items) and ``make check-views-fails`` (16 cases) pass
+   * - r39
+     - ``lac_pipe``
+     - 1217c4e, ``make signoff`` from an empty build folder (release 1.0); every database equal to r38's
+     - full sign-off (SIGNOFF OPEN: die area only); ``--release`` FAIL on goals alone
+     - +1.4 (sign-off, SS)
+     - 0.00
+     - +1.1 ps at FF (sign-off)
+     - none (global route)
+     - 0 markers after the closing route; routing, DRC (53 of 264 windows) and LVS pass
+     - 23,557 um2 die; no slew pin over 320 ps
+   * - r39 top
+     - ``orache_lac``
+     - 1217c4e, ``make signoff`` from an empty build folder (release 1.0); every database equal to r38's
+     - full sign-off (SIGNOFF OPEN: levels and die area); ``--release`` FAIL on levels and goals
+     - +12.6 (sign-off, SS)
+     - 0.00
+     - +2.7 ps at FF; 2,375 hold cells after the tree
+     - none (global route)
+     - 0 markers; the closing route removed 117 in four passes; routing, DRC (267 of 1,334 windows) and LVS pass
+     - 128,584 um2 die; port skew 33.8 ps at SS, clock slew 44.1 ps at TT
+   * - r39 flat
+     - both
+     - 1217c4e, ``make flat-timing`` on the two r39 sign-offs
+     - flat timing at SS and FF, PASS
+     - +12.6 (design), +28.4 through the ports
+     - 0.00
+     - +2.4 ps (design), +5.4 ps through the ports
+     - not applicable
+     - not applicable
+     - scan simulation of 48 chains, target check (10 passed, 1 open), reset check, ``make check-views`` (13 items) and ``make check-views-fails`` (16 cases) pass
