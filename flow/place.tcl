@@ -45,8 +45,8 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$primary_tag/H
 estimate_parasitics -placement
 
 # Free scan_en for this repair only, so that its net to every scan flop gets buffered.
-# Timing stays in the functional mode, where scan_en is held low, because the net
-# only switches in the shift mode with its 10 ns period.
+# Timing stays in the functional mode, in which scan_en is low by definition. Its paths
+# are timed in the shift mode, at the 10 ns period, by the sign-off of each level.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
