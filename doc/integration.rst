@@ -247,7 +247,7 @@ Reset
    * - rule (the Orache-LAC interface, Reset)
      - value
    * - minimum length of ``rst_n`` low
-     - 260 cycles
+     - 260 cycles, with ``scan_en`` low
    * - ``rst_n`` high before the first reset
      - 3 cycles after the clock starts
    * - first ingress beat accepted
@@ -273,7 +273,7 @@ Scan
      - 8
      - 32 to 39
 
-That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so apply a reset after a shift before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r38). ``make scan-sim`` passed all 48 chains of the routed partition and top of run r38.
+That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r38). ``make scan-sim`` passed all 48 chains of the routed partition and top of run r38.
 
 Spine links
 -----------

@@ -65,7 +65,7 @@ Each pipe interface carries its pipe number after the prefix (``rx0_data``, ``tx
    * - ``scan_in``, ``scan_out``
      - in, out
      - 40 each
-     - scan chains: bits 8p to 8p+7 run through pipe *p*, bits 32 to 39 through the spine
+     - scan chains: bits 8p to 8p+7 run through pipe *p*, bits 32 to 39 through the spine; no data while ``scan_en`` is low
 
 Ingress
 -------
@@ -326,14 +326,14 @@ A configuration frame carries one 36-byte command at bytes 14 to 49. Bytes after
      - the session entry in bytes 18 to 33 as bits 127:0, the rest ignored
      - writes the entry in the table of the named pipe
 
-A command is dropped, with no effect, when its opcode is not one of these, when a template or counter write names a tunnel of ``NUM_TUNNELS`` or more, when a session entry write names a pipe above 3, or when the entry's tunnel index is ``NUM_TUNNELS`` or more (whether or not the entry is valid). So no session can point at a counter that does not exist.
+A command is dropped, with no effect, when its opcode is not one of these, when a template or counter write names a tunnel of ``NUM_TUNNELS`` or more, when a session entry write names a pipe above 3, or when the entry's tunnel index is ``NUM_TUNNELS`` or more (whether or not the entry is valid). So no session can point at a counter that does not exist. A command dropped for its contents is still held until its turn, like any other.
 
 Configuration timing
 --------------------
 
-Each pipe can hold one command in the spine, and the spine carries out the held commands in turn, one every two cycles. A command arriving while its pipe's previous command is still held is dropped. A held command is carried out within eight cycles, so configuration frames whose first beats are 12 or more cycles apart on each pipe are never dropped.
+Each pipe can hold one command in the spine, and the spine carries out the held commands in turn, one every two cycles. A command arriving while its pipe's previous command is still held is dropped. A command is held from cycle 7 of its configuration frame and carried out within eight cycles, so configuration frames whose first beats are 12 or more cycles apart on each pipe are never dropped.
 
-A command takes effect at a single point in the order of first ingress beats, which is the same for all four pipes. A frame whose first beat arrives before the configuration frame's first beat never sees the change. With no other command held, every frame whose first beat arrives 24 cycles or more after the configuration frame's first beat sees it. For frames in between the point is free, and each such frame sees either the old or the new value in full.
+A command takes effect at a single point in the order of first ingress beats, which is the same for all four pipes. The point lies between two cycles, so frames whose first beats arrive in the same cycle all see the change or all miss it. A frame whose first beat arrives before the configuration frame's first beat never sees the change. Every frame whose first beat arrives 24 cycles or more after the configuration frame's first beat sees it, whether or not other commands are held. For frames in between the point is free, and each such frame sees either the old or the new value in full.
 
 - A template write changes all four copies at the same point, so no frame sees a mix of old and new fields, and frames on different pipes are never split differently.
 - A counter write sets the counter at its point. Frames of that tunnel before the point are numbered from the old count. The first frame after the point gets the written value, and the frames after it count on from there.
@@ -352,7 +352,7 @@ Reset
    * - rule
      - value
    * - minimum length of ``rst_n`` low
-     - 260 cycles
+     - 260 cycles, with ``scan_en`` low
    * - ``rst_n`` high before the first reset after the clock starts
      - 3 cycles
    * - first ingress beat accepted after reset
@@ -360,12 +360,14 @@ Reset
    * - egress outputs low from
      - the fourth cycle in which ``rst_n`` is low, until a frame received after reset leaves
 
-A reset clears every session entry to invalid (it walks the 256 sets while ``rst_n`` is low, which sets the minimum length), sets every Ns counter to 0, empties the held configuration commands and discards every frame in flight. A frame whose egress had begun is cut without ``tx_eop``. Templates keep their contents, which are unknown after power-up, so write a tunnel's template before any session names it. A reset in mid-traffic is allowed in any cycle. Beats that arrive before cycle R + 2 are ignored, and a frame may start in exactly cycle R + 2. A frame whose first beat came before cycle R + 2 is not accepted at all, so its beats from cycle R + 2 on belong to no frame and nothing leaves for them.
+In the first three cycles in which ``rst_n`` is low, egress goes on as scheduled. Every output is undefined before the first reset.
+
+A reset clears every session entry to invalid (it walks the 256 sets while ``rst_n`` is low, which sets the minimum length), sets every Ns counter to 0, empties the held configuration commands and discards every frame in flight. A frame whose egress had begun is cut without ``tx_eop``. Templates keep their contents, which are unknown after power-up, so write a tunnel's template before any session names it. A reset in mid-traffic is allowed in any cycle. A command whose configuration frame starts 24 cycles or more before ``rst_n`` falls has taken effect. Beats that arrive before cycle R + 2 are ignored, and a frame may start in exactly cycle R + 2. A frame whose first beat came before cycle R + 2 is not accepted at all, so its beats from cycle R + 2 on belong to no frame and nothing leaves for them.
 
 Scan enable
 -----------
 
-``scan_en`` is low in functional operation. While it is high, no SRAM is read or written, because every macro's chip enable and write enable are gated with it, so a scan shift never changes a table. Configuration commands held or arriving while ``scan_en`` is high are lost, and frames in flight leave with undefined contents. In the netlist every register shifts while ``scan_en`` is high, so apply a reset before traffic resumes. Templates keep their contents through the shift and the reset.
+``scan_en`` is low in functional operation. While it is high, no SRAM is read or written, because every macro's chip enable and write enable are gated with it, so a scan shift never changes a table. A command whose configuration frame starts 24 cycles or more before ``scan_en`` rises has taken effect. Configuration commands held or arriving while ``scan_en`` is high are lost, and frames in flight leave with undefined contents. In the netlist every register shifts while ``scan_en`` is high, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes. Templates keep their contents through the shift and the reset.
 
 Pipe partition ports
 --------------------
