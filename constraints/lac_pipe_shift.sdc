@@ -5,9 +5,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en high, because every scan flop shifts in this mode
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -29,6 +26,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port, 40% of the shift period
+# scan_en has no constant here. It changes only in the first 4 ns after a rising
+# edge of the shift clock (the Orache-LAC interface, Scan enable), so its paths to
+# the scan flops, the clock gates' test enables and the SRAM enable gates are timed
+# from that window.
 set_input_delay {*}$outside -max 4000 [get_ports {rx_* rsp_* rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rx_* rsp_* rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 4000 [all_outputs]

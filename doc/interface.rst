@@ -367,7 +367,7 @@ A reset clears every session entry to invalid (it walks the 256 sets while ``rst
 Scan enable
 -----------
 
-``scan_en`` is low in functional operation. While it is high, no SRAM is read or written, because every macro's chip enable and write enable are gated with it, so a scan shift never changes a table. A command whose configuration frame starts 24 cycles or more before ``scan_en`` rises has taken effect. Configuration commands held or arriving while ``scan_en`` is high are lost, and frames in flight leave with undefined contents. In the netlist every register shifts while ``scan_en`` is high, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes. Templates keep their contents through the shift and the reset.
+``scan_en`` is low in functional operation. It changes only while ``clk`` runs at the shift period of 10 ns, and then within the first 4 ns after a rising edge of ``clk``, counted as the Orache-LAC integration notes count the delays of every input in scan shift. While it is high, no SRAM is read or written, because every macro's chip enable and write enable are gated with it, so a scan shift never changes a table. A command whose configuration frame starts 24 cycles or more before ``scan_en`` rises has taken effect. Configuration commands held or arriving while ``scan_en`` is high are lost, and frames in flight leave with undefined contents. In the netlist every register shifts while ``scan_en`` is high, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes. Templates keep their contents through the shift and the reset.
 
 Pipe partition ports
 --------------------

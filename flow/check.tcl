@@ -27,19 +27,6 @@ foreach line [split $messages "\n"] {
   }
 }
 
-# Clock each gate's output in the shift mode, where its test enable is held at 1. OpenSTA
-# passes no edge through an ICG in that state and shows the registers behind it as
-# unclocked, while the sign-off command times them through the gate.
-if {$mode eq "shift"} {
-  set gate_count 0
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    incr gate_count
-    create_generated_clock -name gated_$gate_count -combinational -source [get_ports clk] \
-      [get_pins -of_objects $cell -filter "direction == output"]
-  }
-  puts "check: $gate_count clock gates clocked through in the shift mode"
-}
-
 # Every endpoint constrained, no loop, every register clocked
 puts "check: check_setup in $mode mode"
 utl::teeStringBegin
