@@ -12,7 +12,8 @@ import time
 import tomllib
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CHECKS = {"SS": "setup", "FF": "hold"}
+# Each run: its corner, the path side that it times and the check that it makes
+RUNS = {"SS": ("SS", "max", "setup"), "SS_hold": ("SS", "min", "hold"), "FF": ("FF", "min", "hold")}
 GROUPS = ("rx_*", "tx_*", "req_*", "rsp_*", "rst_n", "scan_*")
 
 
@@ -69,17 +70,18 @@ def budget_of(budgets, port, direction):
     return None
 
 
-def run_corner(corner, args):
-    out = os.path.join(args.build, corner)
+def run_corner(name, args):
+    corner, side, _ = RUNS[name]
+    out = os.path.join(args.build, name)
     os.makedirs(out, exist_ok=True)
     for name in ("ports.tsv", "boundary.tsv", "clocks.tsv", "summary.tsv", "port_slack.txt"):
         if os.path.exists(os.path.join(out, name)):
             os.remove(os.path.join(out, name))
-    environment = dict(os.environ, CORNER=corner, PIPE_OUT=args.pipe, TOP_OUT=args.top, FLAT_OUT=out)
+    environment = dict(os.environ, CORNER=corner, SIDE=side, PIPE_OUT=args.pipe, TOP_OUT=args.top, FLAT_OUT=out)
     environment.setdefault("LIB_CACHE", "build/asap7_lib")
     command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", "scripts/flat_timing.tcl"]
     log = os.path.join(out, "flat_timing.log")
-    print(f"flat_timing: {corner} started, log {log}", flush=True)
+    print(f"flat_timing: {name} started, log {log}", flush=True)
 
     # Run and pass progress on
     start = time.monotonic()
@@ -91,13 +93,13 @@ def run_corner(corner, args):
         for line in process.stdout:
             handle.write(line)
             if line.startswith(("flat_timing:", "Error", "worst slack")):
-                print(f"  {corner}: {line.rstrip()}", flush=True)
+                print(f"  {name}: {line.rstrip()}", flush=True)
         process.wait()
         timer.cancel()
     seconds = time.monotonic() - start
     if process.returncode != 0:
         reason = "timed out" if seconds >= args.timeout else f"exit {process.returncode}"
-        raise RuntimeError(f"{corner} run stopped ({reason}) after {seconds:.0f} s, see {log}")
+        raise RuntimeError(f"{name} run stopped ({reason}) after {seconds:.0f} s, see {log}")
     return out, seconds
 
 
@@ -132,8 +134,8 @@ def bound_text(values):
     return f"{low:.3f}" if low == high else f"{low:.3f}..{high:.3f}"
 
 
-def port_table(corner, ports, summary, budgets, source, seconds):
-    check = CHECKS[corner]
+def port_table(name, ports, summary, budgets, source, seconds):
+    corner, _, check = RUNS[name]
     pipes = list(dict.fromkeys(pipe for pipe, _, _, _ in ports))
 
     # Gather each bus
@@ -187,7 +189,7 @@ def port_table(corner, ports, summary, budgets, source, seconds):
         inputs = slack_text(summary.get(f"{pipe} input"))
         outputs = slack_text(summary.get(f"{pipe} output"))
         lines.append(f"worst {check} slack through {pipe}: inputs {inputs} ns, outputs {outputs} ns")
-    lines.append(f"run time at {corner}: {seconds:.0f} s")
+    lines.append(f"run time of {check} at {corner}: {seconds:.0f} s")
     return "\n".join(lines) + "\n", unparsed
 
 
@@ -208,9 +210,10 @@ def main():
     parser.add_argument("--top", default="build/signoff/orache_lac", help="sign-off output folder of the top")
     parser.add_argument("--build", default="build/flat", help="folder for logs, reports and tables")
     parser.add_argument("--budgets", default="signoff/lac_pipe.toml", help="partition configuration with the port budgets")
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(CHECKS))
-    parser.add_argument("--threads", type=int, default=4, help="threads of each corner's run")
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds before a corner's run counts as failed")
+    parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=list(RUNS),
+                        help="setup at SS, hold at SS and hold at FF by default")
+    parser.add_argument("--threads", type=int, default=4, help="threads of each run")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds before a run counts as failed")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     os.chdir(ROOT)
@@ -223,25 +226,26 @@ def main():
         sys.exit(1)
     print(f"flat_timing: {len(budgets)} port budgets for mode func from {args.budgets}", flush=True)
 
-    # Run the corners in turn
+    # Make the runs in turn
     failures = []
     opened = []
     pending = read_pending(args.pending)
-    for corner in args.corners:
+    for name in args.runs:
+        corner, _, check = RUNS[name]
         try:
-            out, seconds = run_corner(corner, args)
+            out, seconds = run_corner(name, args)
             ports, summary = read_results(out)
         except (RuntimeError, OSError, ValueError) as error:
             print(f"flat_timing: {error}", flush=True)
-            failures.append(f"{corner} did not finish")
+            failures.append(f"{check} at {corner} did not finish")
             continue
 
         # Write and print the table
-        table, unparsed = port_table(corner, ports, summary, budgets, args.budgets, seconds)
+        table, unparsed = port_table(name, ports, summary, budgets, args.budgets, seconds)
         table_file = os.path.join(out, "port_slack.txt")
         with open(table_file, "w") as handle:
             handle.write(table)
-        print(f"flat_timing: {corner} finished in {seconds:.0f} s, table {table_file}\n", flush=True)
+        print(f"flat_timing: {check} at {corner} finished in {seconds:.0f} s, table {table_file}\n", flush=True)
         print(table, flush=True)
         if unparsed:
             failures.append(f"{len(unparsed)} port bits have no budget in {args.budgets}: {', '.join(sorted(unparsed)[:8])}")
@@ -249,11 +253,11 @@ def main():
         # Leave a pending miss open
         worst = summary["design"]
         if worst is not None and worst < 0:
-            key = f"flat_timing_{corner}_{CHECKS[corner]}"
+            key = f"flat_timing_{corner}_{check}"
             if key in pending:
                 opened.append(f"{key} {worst:.3f} ns ({pending[key]})")
             else:
-                failures.append(f"{CHECKS[corner]} slack {worst:.3f} ns at {corner}")
+                failures.append(f"{check} slack {worst:.3f} ns at {corner}")
 
     for item in opened:
         print(f"flat_timing: open: {item}")

@@ -165,10 +165,9 @@ if {[llength $loaded] || $partial_count > 0} {
 
 # Report the whole design
 set_cmd_units -time ns -capacitance fF
-if {$corner eq "FF"} {
-  set side min
-} else {
-  set side max
+set side $::env(SIDE)
+if {$side ni {max min}} {
+  error "SIDE is $side, not max or min"
 }
 puts "flat_timing: timing the $side paths"
 set report_file $out/paths.rpt
