@@ -10,7 +10,7 @@ import sys
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from flat_timing import BudgetError, budget_of, read_budgets
+from flat_timing import BudgetError, budget_of, read_budgets, read_pending
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CORNERS = (("SS", "setup", "max"), ("FF", "hold", "min"))
@@ -393,6 +393,7 @@ def main():
     parser.add_argument("--final-run", required=True, help="run that closed the partition on the final budgets")
     parser.add_argument("--build", default="build/budget", help="folder for the table and logs")
     parser.add_argument("--doc", default="doc/budget_table.rst", help="generated reStructuredText section")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open misses, read for budget_* rows")
     args = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(args.build, exist_ok=True)
@@ -437,15 +438,35 @@ def main():
         print(f"{row['group']:18} {row['check']:10} {row['bound']:5} {row['final']:>7} {row['port']:18} {row['instance']:8} {row['delay']:>7} {row['margin']:>7}")
     print()
 
-    short = [row for row in margin_rows if row["margin"] != "-" and float(row["margin"]) < 0]
-    for row in short:
-        print(f"budget_report: the final {row['bound']} budget of {row['group']} does not cover {row['port']} in {row['instance']} "
-              f"at {row['check']}, margin {row['margin']} ns")
+    # A final budget short of a copy's flat delay is a miss, open only while the pending list gives it
+    pending = {key: reason for key, reason in read_pending(args.pending).items() if key.startswith("budget_")}
+    failures = []
+    opened = []
+    short_keys = set()
+    for row in margin_rows:
+        if row["margin"] == "-" or float(row["margin"]) >= 0:
+            continue
+        key = "budget_" + re.sub(r"[^a-z0-9]+", "_", row["group"].split(",")[0].lower()).strip("_") + "_" + row["bound"]
+        short_keys.add(key)
+        text = (f"the final {row['bound']} budget of {row['group']} does not cover {row['port']} in {row['instance']} "
+                f"at {row['check']}, margin {row['margin']} ns")
+        print(f"budget_report: {text}")
+        if key in pending:
+            opened.append(f"{key}: {text}")
+        else:
+            failures.append(f"{text} ({key} is not in {args.pending})")
+    for key in sorted(set(pending) - short_keys):
+        failures.append(f"{args.pending} lists {key}, but that budget covers every copy; remove the row")
+
     if misses:
         listed = ", ".join(f"{instance}/{bus} {slack:.3f} ns at {corner}" for bus, instance, corner, slack in misses)
-        print(f"budget_report FAIL: negative flat slack on {listed}")
+        failures.insert(0, f"negative flat slack on {listed}")
+    for item in opened:
+        print(f"budget_report: open: {item}")
+    if failures:
+        print(f"budget_report FAIL: {'; '.join(failures)}")
         sys.exit(1)
-    print("budget_report PASS")
+    print("budget_report " + ("OPEN" if opened else "PASS"))
 
 
 if __name__ == "__main__":

@@ -25,6 +25,9 @@ CASES = [
     ("budget bounds swapped", "unordered_budget", FIRST_FILE, 2, "input_ns = [0.7119, 0.0] is not [min, max] in ns"),
     ("limits file missing", "missing_limits", FIRST_FILE, 2, "cannot read the limits"),
     ("unknown first commit", "base", ["--first-commit", "0000000"], 2, "cannot read signoff/lac_pipe.toml at commit 0000000"),
+    ("final budget short of a copy", "short_budget", FIRST_FILE, 1, "budget_rsp_max is not in"),
+    ("short budget in the pending list", "short_budget_pending", FIRST_FILE, 0, "budget_report OPEN"),
+    ("pending budget that covers every copy", "covered_budget_pending", FIRST_FILE, 1, "budget_rsp_max, but that budget covers every copy"),
 ]
 
 
@@ -61,7 +64,7 @@ def main():
         options = [option.format(case=case) for option in options]
         command = [sys.executable, "scripts/budget_report.py", "--flat", case, "--budgets", f"{case}/budgets.toml",
                    "--run", "case", "--first-run", "case", "--final-run", "case",
-                   "--build", out, "--doc", f"{out}/budget_table.rst"] + options
+                   "--build", out, "--doc", f"{out}/budget_table.rst", "--pending", f"{case}/pending"] + options
         run = subprocess.run(command, capture_output=True, text=True)
         text = wanted_text.format(case=case)
 
