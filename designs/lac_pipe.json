@@ -51,7 +51,8 @@
       "+test=pppoe_length",
       "+test=dropped_commands",
       "+test=way_priority",
-      "+test=protocol_cases"
+      "+test=protocol_cases",
+      "+test=config_order"
     ]
   },
   "spec": "doc/interface.rst",

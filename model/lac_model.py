@@ -2,6 +2,8 @@
 # Orache-LAC reference model
 
 import argparse
+import bisect
+import heapq
 import sys
 from dataclasses import dataclass, field
 
@@ -20,6 +22,7 @@ RESET_MIN_CYCLES = 260
 RESET_LEAD_CYCLES = 3
 FIRST_BEAT_AFTER_RESET = 2
 UNCHECKED_RESET_CYCLES = 3
+TRACE_STEP = 64
 
 TPIDS = (0x8100, 0x88A8)
 ETHERTYPE_IPV4 = 0x0800
@@ -229,6 +232,19 @@ class Engine:
         self.tables = [[[0] * WAYS for _ in range(SETS)] for _ in range(PIPES)]
         self.counters = [0] * self.num_tunnels
 
+    def save(self):
+        return (dict(self.templates), list(self.counters),
+                [[list(ways) for ways in sets] for sets in self.tables])
+
+    def load(self, state):
+        templates, counters, tables = state
+        self.templates = dict(templates)
+        self.counters = list(counters)
+        self.tables = [[list(ways) for ways in sets] for sets in tables]
+
+    def same(self, state):
+        return (self.templates, self.counters, self.tables) == state
+
     def lookup(self, pipe, key):
         for entry in self.tables[pipe][key_set(key)]:
             if entry >> 127 and (entry & KEY_MASK) == key:
@@ -359,8 +375,30 @@ def place_beats(frames, outputs, resets):
     return beats
 
 
-def simulate(frames, resets, effects=None, num_tunnels=None):
-    """Run frames through the engine cycle by cycle.
+def accepted(frame, resets):
+    """A frame that starts inside a reset is dropped whole, also when its beats run on
+    past cycle R + 2, and one that starts before the reset is cut where it begins."""
+    for low, high in resets:
+        if low <= frame.start < high + FIRST_BEAT_AFTER_RESET:
+            return False
+    return True
+
+
+def command_event(frames, resets, index, point):
+    """The event of a configuration frame's command at a point, or None when it is lost."""
+    frame = frames[index]
+    cutoff = next((low for low, high in sorted(resets) if low > frame.start), None)
+
+    # A reset loses a held command, and the whole command when it cuts the frame
+    if point is None or (cutoff is not None and (point >= cutoff or frame.end >= cutoff)):
+        return None
+    if point < frame.start or point > frame.start + CONFIG_DEADLINE:
+        raise ModelError(f"configuration frame {index}: point {point} outside its window")
+    return (point, 1, frame.start * PIPES + frame.pipe, "command", index)
+
+
+def schedule(frames, resets, effects=None):
+    """Resets, commands at their points and frames, in the order in which they act.
 
     resets holds (first low cycle, first high cycle R). effects maps the index of a
     configuration frame to the cycle from which frames see its command, or None when
@@ -368,59 +406,102 @@ def simulate(frames, resets, effects=None, num_tunnels=None):
     """
     effects = effects or {}
     resets = sorted(resets)
-
-    # Decide which frames are received
-    def next_reset(cycle):
-        for low, high in resets:
-            if low > cycle:
-                return low
-        return None
-
-    # A frame that starts inside a reset is dropped whole, also when its beats run on
-    # past cycle R + 2, and one that starts before the reset is cut where it begins
-    def accepted(frame):
-        for low, high in resets:
-            if low <= frame.start < high + FIRST_BEAT_AFTER_RESET:
-                return False
-        return True
-
-    events = []
-    for low, high in resets:
-        events.append((low, 0, 0, "reset", None))
+    events = [(low, 0, 0, "reset", None) for low, high in resets]
     for index, frame in enumerate(frames):
-        if not accepted(frame):
+        if not accepted(frame, resets):
             continue
         events.append((frame.start, 2, frame.pipe, "frame", index))
         if parse(frame.data, frame.control).kind != "config":
             continue
-        cutoff = next_reset(frame.start)
-        if cutoff is not None and frame.end >= cutoff:
-            raise ModelError(f"configuration frame {index} is cut by reset")
-        point = effects.get(index, frame.start + CONFIG_DEADLINE)
-        if point is None or (cutoff is not None and point >= cutoff):
-            continue
-        if point < frame.start or point > frame.start + CONFIG_DEADLINE:
-            raise ModelError(f"configuration frame {index}: point {point} outside its window")
-        events.append((point, 1, frame.start * PIPES + frame.pipe, "command", index))
+        event = command_event(frames, resets, index, effects.get(index, frame.start + CONFIG_DEADLINE))
+        if event is not None:
+            events.append(event)
     events.sort(key=lambda e: e[:3])
+    return events
 
-    # Run the frames in the order of their first beats
+
+def apply(engine, frames, event, outputs, executed):
+    _, _, _, kind, index = event
+    if kind == "reset":
+        engine.reset()
+    elif kind == "command":
+        executed[index] = engine.execute(decode_command(frames[index].data))
+    else:
+        frame = frames[index]
+        outputs[index] = engine.forward(frame.pipe, frame.data, frame.control)
+
+
+def simulate(frames, resets, effects=None, num_tunnels=None):
+    """Run frames through the engine cycle by cycle, in the order of their first beats."""
+    resets = sorted(resets)
     engine = Engine(num_tunnels)
     outputs = [None] * len(frames)
     executed = {}
-    for _, _, _, kind, index in events:
-        if kind == "reset":
-            engine.reset()
-        elif kind == "command":
-            executed[index] = engine.execute(decode_command(frames[index].data))
-        else:
-            frame = frames[index]
-            outputs[index] = engine.forward(frame.pipe, frame.data, frame.control)
+    for event in schedule(frames, resets, effects):
+        apply(engine, frames, event, outputs, executed)
+    return result(frames, resets, outputs, executed)
 
+
+def result(frames, resets, outputs, executed):
     beats = place_beats(frames, outputs, resets)
     unchecked = [(0, RESET_LEAD_CYCLES + UNCHECKED_RESET_CYCLES)] if resets else []
     unchecked += [(low, low + UNCHECKED_RESET_CYCLES) for low, high in resets[1:]]
     return Result(outputs, beats, unchecked, executed)
+
+
+def in_order(frames, effects):
+    """Commands of one pipe take effect in the order of their frames."""
+    placed = sorted((frames[i].pipe, frames[i].start, point) for i, point in effects.items() if point is not None)
+    return all(a[2] <= b[2] for a, b in zip(placed, placed[1:]) if a[0] == b[0])
+
+
+class Trace:
+    """A run that keeps the engine state every TRACE_STEP cycles. A run with other points
+    for a few commands resumes from it before their frames, and stops where its state
+    rejoins it once their windows have closed."""
+
+    def __init__(self, frames, resets, num_tunnels=None):
+        self.frames = frames
+        self.resets = sorted(resets)
+        self.num_tunnels = num_tunnels
+        self.events = schedule(frames, self.resets)
+        self.cycles = [event[0] for event in self.events]
+        self.states = {}
+        engine = Engine(num_tunnels)
+        outputs = [None] * len(frames)
+        executed = {}
+        boundary = 0
+        for event in self.events:
+            while event[0] >= boundary:
+                self.states[boundary] = engine.save()
+                boundary += TRACE_STEP
+            apply(engine, frames, event, outputs, executed)
+        self.states[boundary] = engine.save()
+        self.result = result(frames, self.resets, outputs, executed)
+
+    def rerun(self, effects):
+        """Outputs of the run in which the commands of effects take effect at those points."""
+        starts = [self.frames[i].start for i in effects]
+        begin = min(starts) // TRACE_STEP * TRACE_STEP
+        settled = max(starts) + CONFIG_DEADLINE
+        moved = [command_event(self.frames, self.resets, i, point) for i, point in effects.items()]
+        moved = sorted((event for event in moved if event is not None), key=lambda e: e[:3])
+        first = bisect.bisect_left(self.cycles, begin)
+        kept = (self.events[k] for k in range(first, len(self.events))
+                if not (self.events[k][3] == "command" and self.events[k][4] in effects))
+
+        engine = Engine(self.num_tunnels)
+        engine.load(self.states[begin])
+        outputs = list(self.result.outputs)
+        boundary = begin + TRACE_STEP
+        for event in heapq.merge(kept, moved, key=lambda e: e[:3]):
+            while event[0] >= boundary:
+                state = self.states.get(boundary)
+                if boundary > settled and state is not None and engine.same(state):
+                    return outputs
+                boundary += TRACE_STEP
+            apply(engine, self.frames, event, outputs, {})
+        return outputs
 
 
 def effect_points(frames, index, commands=()):
@@ -534,6 +615,23 @@ def self_test():
     check("same-cycle ties numbered in pipe order",
           word(result.outputs[4], 50) == 0 and word(result.outputs[3], 50) == 1)
     check("first egress beat in cycle 18", [b.cycle for b in result.beats if b.sop] == [418, 418])
+
+    # Check one pipe's commands in order, and runs resumed from a trace
+    rewritten = template.to_int() ^ (0xFFFF << 32)
+    ordered = frames[:3] + [
+        Frame(0, 500, _config_frame(OP_SESSION, index, session_entry(key, 5, 0x0506).to_bytes(16, "big"), pipe=2), True),
+        Frame(0, 504, _config_frame(OP_TEMPLATE, 5, rewritten.to_bytes(32, "big")), True)]
+    ordered += [Frame(2, 497 + 4 * n, frame, False) for n in range(10)]
+    check("a later command of one pipe never takes effect first",
+          not in_order(ordered, {3: 510, 4: 506}) and in_order(ordered, {3: 506, 4: 506})
+          and in_order(ordered, {1: 320, 2: 310}))
+    trace = Trace(ordered, [(3, 263)])
+    commands = {3, 4}
+    points = [(a, b) for a in effect_points(ordered, 3, commands) + [None] for b in effect_points(ordered, 4, commands)]
+    check("runs resumed from a trace equal full runs",
+          all(trace.rerun({3: a, 4: b}) == simulate(ordered, [(3, 263)], {3: a, 4: b}).outputs for a, b in points))
+    cut = frames[:3] + [Frame(1, 599, _config_frame(OP_COUNTER, 5, b"\x44\x44"), True)]
+    check("a configuration frame cut by a reset is lost", 3 not in simulate(cut, [(3, 263), (600, 860)]).executed)
 
     # Check a reset in mid-traffic
     frames.append(Frame(0, 404, frame, False))

@@ -9,7 +9,9 @@ module orache_lac_scan_tb;
   localparam int RESET_CYCLES = 260;
   localparam int LATENCY = 18;
   localparam int SETTLE_CYCLES = 40;
-  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int CUT_OFFSETS = 24;
+  localparam int CUT_LAPS = 2;
 
   // Ports
   logic clk = 1'b0;
@@ -98,6 +100,11 @@ module orache_lac_scan_tb;
   byte unsigned got [PIPES][$];
   bit pending [PIPES];
   int start_cycle [PIPES];
+
+  // Second frame that a pipe may send instead, and which of the two it sent
+  byte unsigned other [PIPES][$];
+  bit has_other [PIPES];
+  int sent_other [PIPES];
 
   // Engine state as the bench expects it
   logic [255:0] templates [8];
@@ -191,17 +198,23 @@ module orache_lac_scan_tb;
       else if (value != 8'd0) report(pipe, $sformatf("byte %0d past tx_bytes is %02h", i, value));
     end
     if (tx_eop[pipe]) begin
-      if (got[pipe].size() != want[pipe].size()) begin
+      sent_other[pipe] = 0;
+      if (has_other[pipe] && got[pipe] != want[pipe] && got[pipe] == other[pipe]) begin
+        sent_other[pipe] = 1;
+      end else if (got[pipe].size() != want[pipe].size()) begin
         report(pipe, $sformatf("frame of %0d bytes, expected %0d", got[pipe].size(), want[pipe].size()));
+        sent_other[pipe] = 2;
       end else begin
         for (int i = 0; i < want[pipe].size(); i++) begin
           if (got[pipe][i] != want[pipe][i]) begin
             report(pipe, $sformatf("byte %0d is %02h, expected %02h", i, got[pipe][i], want[pipe][i]));
+            sent_other[pipe] = 2;
             break;
           end
         end
       end
       pending[pipe] = 1'b0;
+      has_other[pipe] = 1'b0;
       frames_checked++;
     end
   endtask
@@ -295,12 +308,8 @@ module orache_lac_scan_tb;
     send_command(via, 8'h03, 8'(pipe), {6'($urandom), key_index[pipe][k]}, data);
   endtask
 
-  // Untagged PPPoE session frame and its expected egress
-  task automatic send_session(input int pipe, input int k, input int payload, input int padding);
-    byte unsigned frame[$];
-    byte unsigned output_frame[$];
-    logic [255:0] template_word;
-    int tunnel;
+  // Untagged PPPoE session frame
+  task automatic session_frame(input int pipe, input int k, input int payload, input int padding, ref byte unsigned frame[$]);
     for (int i = 0; i < 6; i++) frame.push_back(8'($urandom));
     push_field(frame, {208'd0, key_mac[pipe][k]}, 6);
     push16(frame, 16'h8864);
@@ -314,45 +323,66 @@ module orache_lac_scan_tb;
       frame.push_back(ignored_byte());
       padding--;
     end
+  endtask
+
+  // Outer header and payload of a hit
+  task automatic encapsulate(input byte unsigned frame[$], input int pipe, input int k, input int payload,
+                             input logic [255:0] template_word, input logic [15:0] sequence_number,
+                             ref byte unsigned output_frame[$]);
+    logic [15:0] address;
+    logic [15:0] total_length;
+    logic [16:0] sum;
+    address = template_word[1] ? 16'd0 : 16'd2;
+    total_length = 16'd40 + address + 16'(payload);
+    sum = {1'b0, template_word[31:16]} + {1'b0, total_length};
+    sum = {1'b0, sum[15:0]} + {16'd0, sum[16]};
+    push_field(output_frame, template_word[255:160], 12);
+    if (template_word[0]) begin
+      push16(output_frame, 16'h8100);
+      push16(output_frame, template_word[159:144]);
+    end
+    push16(output_frame, 16'h0800);
+    output_frame.push_back(8'h45);
+    output_frame.push_back(template_word[143:136]);
+    push16(output_frame, total_length);
+    push16(output_frame, 16'h0000);
+    push16(output_frame, 16'h4000);
+    output_frame.push_back(template_word[135:128]);
+    output_frame.push_back(8'd17);
+    push16(output_frame, ~sum[15:0]);
+    push_field(output_frame, {192'd0, template_word[127:64]}, 8);
+    push16(output_frame, 16'd1701);
+    push16(output_frame, template_word[63:48]);
+    push16(output_frame, 16'd20 + address + 16'(payload));
+    push16(output_frame, 16'h0000);
+    push16(output_frame, 16'h4802);
+    push16(output_frame, 16'd12 + address + 16'(payload));
+    push16(output_frame, template_word[47:32]);
+    push16(output_frame, key_l2tp[pipe][k]);
+    push16(output_frame, sequence_number);
+    push16(output_frame, 16'h0000);
+    if (address != 0) push16(output_frame, 16'hFF03);
+    for (int i = 20; i < 20 + payload; i++) output_frame.push_back(frame[i]);
+  endtask
+
+  // Session frame and its expected egress. With two_templates set, a hit may also leave
+  // built from other_template.
+  task automatic send_session(input int pipe, input int k, input int payload, input int padding,
+                              input bit two_templates = 1'b0, input logic [255:0] other_template = '0);
+    byte unsigned frame[$];
+    byte unsigned output_frame[$];
+    int tunnel;
+    session_frame(pipe, k, payload, padding, frame);
 
     // Build the outer header on a hit
     if (key_valid[pipe][k]) begin
-      logic [15:0] address;
-      logic [15:0] total_length;
-      logic [16:0] sum;
       tunnel = int'(key_tunnel[pipe][k]);
-      template_word = templates[tunnel];
-      address = template_word[1] ? 16'd0 : 16'd2;
-      total_length = 16'd40 + address + 16'(payload);
-      sum = {1'b0, template_word[31:16]} + {1'b0, total_length};
-      sum = {1'b0, sum[15:0]} + {16'd0, sum[16]};
-      push_field(output_frame, template_word[255:160], 12);
-      if (template_word[0]) begin
-        push16(output_frame, 16'h8100);
-        push16(output_frame, template_word[159:144]);
+      encapsulate(frame, pipe, k, payload, templates[tunnel], counters[tunnel], output_frame);
+      if (two_templates) begin
+        other[pipe].delete();
+        encapsulate(frame, pipe, k, payload, other_template, counters[tunnel], other[pipe]);
+        has_other[pipe] = 1'b1;
       end
-      push16(output_frame, 16'h0800);
-      output_frame.push_back(8'h45);
-      output_frame.push_back(template_word[143:136]);
-      push16(output_frame, total_length);
-      push16(output_frame, 16'h0000);
-      push16(output_frame, 16'h4000);
-      output_frame.push_back(template_word[135:128]);
-      output_frame.push_back(8'd17);
-      push16(output_frame, ~sum[15:0]);
-      push_field(output_frame, {192'd0, template_word[127:64]}, 8);
-      push16(output_frame, 16'd1701);
-      push16(output_frame, template_word[63:48]);
-      push16(output_frame, 16'd20 + address + 16'(payload));
-      push16(output_frame, 16'h0000);
-      push16(output_frame, 16'h4802);
-      push16(output_frame, 16'd12 + address + 16'(payload));
-      push16(output_frame, template_word[47:32]);
-      push16(output_frame, key_l2tp[pipe][k]);
-      push16(output_frame, counters[tunnel]);
-      push16(output_frame, 16'h0000);
-      if (address != 0) push16(output_frame, 16'hFF03);
-      for (int i = 20; i < 20 + payload; i++) output_frame.push_back(frame[i]);
       counters[tunnel]++;
     end else begin
       output_frame = frame;
@@ -361,6 +391,13 @@ module orache_lac_scan_tb;
     if (pending[pipe]) fail_now($sformatf("pipe %0d already has a frame in flight", pipe));
     want[pipe] = output_frame;
     pending[pipe] = 1'b1;
+    send(pipe, frame, 1'b0);
+  endtask
+
+  // Session frame whose egress is not checked
+  task automatic send_unchecked(input int pipe, input int k);
+    byte unsigned frame[$];
+    session_frame(pipe, k, 44, 0, frame);
     send(pipe, frame, 1'b0);
   endtask
 
@@ -392,10 +429,94 @@ module orache_lac_scan_tb;
     end
   endtask
 
+  function automatic string word_name(input int sent);
+    return sent == 0 ? "new" : sent == 1 ? "old" : "wrong";
+  endfunction
+
+  // Write the session entries of every pipe as the bench holds them, 12 cycles apart on each pipe
+  task automatic write_entries();
+    for (int k = 0; k < KEYS; k++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) write_entry((pipe + k) % PIPES, pipe, k, key_valid[pipe][k]);
+      wait_cycles(12);
+    end
+    wait_cycles(SETTLE_CYCLES);
+  endtask
+
+  // Cut a template write by a one-cycle scan_en pulse in cycle offset of its frame, then
+  // reset. Hits every four cycles on all pipes read the copies in the cycles around the
+  // write. The writer's own frame leaves a gap in its reads, so one other pipe shares its
+  // phase, and the phase that no pipe reads in is 3 in the first lap and 1 in the second.
+  task automatic cut_template_write(input int tunnel, input int writer, input int offset, input int lap);
+    logic [255:0] old_word;
+    logic [255:0] new_word;
+    int phase [PIPES];
+    int next_phase;
+    bit same;
+
+    // Write the template again, so that its old word is known
+    templates[tunnel] = random_template();
+    write_template(writer, tunnel, templates[tunnel]);
+    wait_cycles(SETTLE_CYCLES);
+    old_word = templates[tunnel];
+    new_word = random_template();
+
+    phase[writer] = 0;
+    next_phase = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipe == writer) continue;
+      phase[pipe] = lap == 0 ? next_phase : (next_phase == 0 ? 0 : next_phase + 1);
+      next_phase++;
+    end
+
+    // Send the hits and the write, each queued a cycle ahead of its first beat
+    checking = 1'b0;
+    @(posedge clk);
+    for (int cycle = -8; cycle <= offset; cycle++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if ((cycle - phase[pipe] + 8) % 4 != 0) continue;
+        if (pipe == writer && cycle == 0) write_template(writer, tunnel, new_word);
+        else send_unchecked(pipe, 0);
+      end
+      if (cycle == offset) begin
+        @(negedge clk);
+        scan_en = 1'b1;
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_cycles(2);
+
+    // Write the entries again, counters restart from 0
+    for (int pipe = 0; pipe < PIPES; pipe++) pending[pipe] = 1'b0;
+    for (int t = 0; t < 8; t++) counters[t] = '0;
+    checking = 1'b1;
+    write_entries();
+
+    // Every copy must hold the new word, or every copy the old one
+    templates[tunnel] = new_word;
+    for (int pipe = 0; pipe < PIPES; pipe++) send_session(pipe, 0, $urandom_range(120, 40), $urandom_range(9, 0), 1'b1, old_word);
+    wait_cycles(SETTLE_CYCLES);
+    same = 1'b1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pending[pipe]) fail_now($sformatf("pipe %0d sent no frame after the cut template write", pipe));
+      if (sent_other[pipe] != sent_other[0]) same = 1'b0;
+    end
+    if (!same)
+      report(0, $sformatf("template write from pipe %0d cut by scan_en %0d cycles later: pipes 0 to 3 sent the %s, %s, %s and %s word",
+                          writer, offset, word_name(sent_other[0]), word_name(sent_other[1]),
+                          word_name(sent_other[2]), word_name(sent_other[3])));
+    templates[tunnel] = sent_other[0] == 1 ? old_word : new_word;
+  endtask
+
   // Main sequence
   initial begin
     int tunnel_a;
     int tunnel_b;
+    int cut_tunnel;
     bit scan_counter;
     logic [255:0] old_template;
     bit old_valid [PIPES][KEYS];
@@ -496,8 +617,22 @@ module orache_lac_scan_tb;
     wait_cycles(SETTLE_CYCLES);
     probe("after the same writes in functional mode");
 
+    // Template writes cut by scan_en in every cycle of their window, from every pipe
+    cut_tunnel = int'(key_tunnel[0][0]);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      key_tunnel[pipe][0] = 6'(cut_tunnel);
+      key_valid[pipe][0] = 1'b1;
+    end
+    write_entries();
+    for (int lap = 0; lap < CUT_LAPS; lap++) begin
+      for (int offset = 1; offset <= CUT_OFFSETS; offset++)
+        cut_template_write(cut_tunnel, (offset + 2 * lap) % PIPES, offset, lap);
+      $display("cycle %0d: tunnel %0d template writes cut by scan_en, lap %0d, %0d frames checked, %0d mismatches",
+               edges, cut_tunnel, lap, frames_checked, mismatches);
+    end
+
     // Final checks
-    if (frames_checked != 3 * PIPES * KEYS) fail_now($sformatf("%0d frames checked", frames_checked));
+    if (frames_checked != 3 * PIPES * KEYS + CUT_LAPS * CUT_OFFSETS * PIPES) fail_now($sformatf("%0d frames checked", frames_checked));
     if (mismatches != 0) fail_now($sformatf("%0d mismatches", mismatches));
     $display("BENCH PASS");
     $finish;

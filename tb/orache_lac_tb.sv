@@ -7,8 +7,9 @@ module orache_lac_tb;
   localparam int NUM_TUNNELS = 32;
   localparam int PIPES = 4;
   localparam int MAX_ENTRIES = 65536;
-  localparam int MAX_CONTROL = 64;
+  localparam int MAX_CONTROL = 256;
   localparam int MAX_GROUPS = 256;
+  localparam int LABEL_BYTES = 64;
   localparam int MAX_REPORTS = 10;
   localparam int PROGRESS_CYCLES = 1000;
   localparam logic [31:0] FORMAT = 32'h4C414302;
@@ -86,6 +87,7 @@ module orache_lac_tb;
   logic [303:0] stimulus [0:MAX_ENTRIES-1];
   logic [639:0] expected [0:MAX_ENTRIES-1];
   logic [63:0] control [0:MAX_CONTROL-1];
+  logic [8*LABEL_BYTES-1:0] labels [0:MAX_GROUPS-1];
 
   string test;
   real period_ns = 0.8889;
@@ -94,6 +96,7 @@ module orache_lac_tb;
   int expected_count;
   int control_count;
   int group_count;
+  int label_count;
   bit loaded = 1'b0;
 
   // Run state
@@ -134,8 +137,10 @@ module orache_lac_tb;
     control_count = meta[4];
     group_count = meta[5];
     if (meta[6] != NUM_TUNNELS) fail_now($sformatf("cases are for NUM_TUNNELS %0d, bench has %0d", meta[6], NUM_TUNNELS));
+    label_count = meta[10];
     if (stimulus_count > MAX_ENTRIES || expected_count > MAX_ENTRIES || control_count > MAX_CONTROL || group_count > MAX_GROUPS)
       fail_now("test files exceed the bench's tables");
+    if (label_count != 0 && label_count != group_count) fail_now($sformatf("%0d group labels for %0d groups", label_count, group_count));
 
     // Mark the ends so that a short file is caught
     for (int i = 0; i < MAX_ENTRIES; i++) begin
@@ -148,6 +153,13 @@ module orache_lac_tb;
     $readmemh({folder, "control.hex"}, control);
     if ((stimulus_count > 0 && &stimulus[stimulus_count-1]) || (expected_count > 0 && &expected[expected_count-1]) || &control[control_count-1])
       fail_now({"test files in ", folder, " are short"});
+
+    // Read the group labels of a case that names its commands
+    if (label_count != 0) begin
+      for (int g = 0; g < MAX_GROUPS; g++) labels[g] = '1;
+      $readmemh({folder, "labels.hex"}, labels);
+      if (&labels[label_count-1]) fail_now({"labels.hex in ", folder, " is short"});
+    end
     for (int g = 0; g < MAX_GROUPS; g++) outcomes[g] = '1;
   endtask
 
@@ -165,6 +177,15 @@ module orache_lac_tb;
       if (want[511-8*i -: 8] !== got[511-8*i -: 8])
         return $sformatf("field tx_data byte %0d expected %02h actual %02h\n  expected %h\n  actual   %h", i, want[511-8*i -: 8], got[511-8*i -: 8], want, got);
     return "";
+  endfunction
+
+  function automatic string group_name(input int group);
+    string label;
+    label = "";
+    if (group < label_count)
+      for (int i = 0; i < LABEL_BYTES; i++)
+        if (labels[group][8*LABEL_BYTES-1-8*i -: 8] != 8'd0) label = {label, string'(labels[group][8*LABEL_BYTES-1-8*i -: 8])};
+    return label == "" ? $sformatf("outcome group %0d ", group) : $sformatf("outcome group %0d (%s) ", group, label);
   endfunction
 
   function automatic bit beat_matches(input logic [639:0] entry, input int pipe);
@@ -204,7 +225,7 @@ module orache_lac_tb;
         if (checking && {tx_valid[pipe], tx_sop[pipe], tx_eop[pipe], tx_bytes[pipe], tx_data[pipe]} !== '0)
           report(pipe, $sformatf("field idle expected all outputs 0 actual valid %0d sop %0d eop %0d bytes %0d data %h", tx_valid[pipe], tx_sop[pipe], tx_eop[pipe], tx_bytes[pipe], tx_data[pipe]));
       end else if (matched == '0) begin
-        report(pipe, {$sformatf("frame from cycle %0d ", first[607:576]), outcome_group != 0 ? $sformatf("outcome group %0d ", outcome_group) : "", field_mismatch(first, pipe)});
+        report(pipe, {$sformatf("frame from cycle %0d ", first[607:576]), outcome_group != 0 ? group_name(outcome_group) : "", field_mismatch(first, pipe)});
       end else if (outcome_group != 0) begin
         outcomes[outcome_group] &= matched;
       end
@@ -419,7 +440,7 @@ module orache_lac_tb;
     if (stimulus_index != stimulus_count) fail_now($sformatf("%0d ingress beats were not driven", stimulus_count - stimulus_index));
     if (expected_index != expected_count) fail_now($sformatf("%0d expected entries were not reached", expected_count - expected_index));
     for (int g = 1; g < group_count; g++) begin
-      if (outcomes[g] == '0) fail_now($sformatf("outcome group %0d has no consistent outcome", g));
+      if (outcomes[g] == '0) fail_now({group_name(g), "has no consistent outcome"});
       $display("outcome group %0d: outcomes %h remain", g, outcomes[g]);
     end
     $display("cycle %0d: %0d beats in, %0d beats out, %0d mismatches", cycle, beats_in, beats_out, mismatches);
