@@ -84,8 +84,6 @@ module lac_config #(
   end
 
   // Choose the next held command in turn
-  // A command is taken at most every second cycle, so a write deferred by
-  // one cycle has finished before the command register is loaded again.
   logic [1:0] pointer;
   logic       taken_last;
   logic [1:0] chosen;
@@ -147,64 +145,155 @@ module lac_config #(
   assign counter_command = opcode == 8'h02 && 32'(index) < NUM_TUNNELS;
   assign session_command = opcode == 8'h03 && target_pipe < 8'd4 && 32'(entry_tunnel) < NUM_TUNNELS;
 
-  // Hold the command being carried out
-  // One data register feeds all four template copies, so the hold buffers
-  // that the SRAM inputs need are placed once, ahead of the fan-out.
-  logic [255:0] command_data;
-  logic [9:0]   command_index;
-  logic [1:0]   command_pipe;
-  logic         counter_pending;
-  logic [3:0]   template_pending;
+  // Hold the session entry being sent
+  logic [127:0] entry_data;
+  logic [9:0]   entry_index;
+  logic [1:0]   entry_pipe;
   logic         session_pending;
-  logic         data_clk;
+  logic         entry_clk;
 
-  lac_clock_gate u_data_gate (
+  lac_clock_gate u_entry_gate (
     .clk       (clk),
     .enable    (|take),
     .scan_en   (scan_en),
-    .gated_clk (data_clk)
+    .gated_clk (entry_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    command_data <= command[255:0];
-    command_index <= index[9:0];
-    command_pipe <= target_pipe[1:0];
+  always_ff @(posedge entry_clk) begin
+    entry_data <= command[255:128];
+    entry_index <= index[9:0];
+    entry_pipe <= target_pipe[1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter_pending <= 1'b0;
-      template_pending <= 4'd0;
       session_pending <= 1'b0;
+    end else if (|take) begin
+      session_pending <= session_command;
     end else begin
-      counter_pending <= |take && counter_command;
-      if (|take) begin
-        template_pending <= {4{template_command}};
-        session_pending <= session_command;
-      end else begin
-        template_pending <= template_pending & ~template_write;
-        session_pending <= session_pending && !(|session_write);
-      end
+      session_pending <= session_pending && !(|session_write);
     end
   end
-
-  // Write the counter in the first cycle
-  assign counter_write_valid = counter_pending;
-  assign counter_write_tunnel = command_index[5:0];
-  assign counter_write_value = command_data[255:240];
-
-  // Write each template copy unless its pipe reads it this cycle
-  assign template_write = template_pending & ~template_read;
-  assign template_write_address = command_index[5:0];
-  assign template_write_data = command_data;
 
   // Send the session entry when the pipe's link is free
   always_comb begin
     session_write = 4'd0;
-    session_write[command_pipe] = session_pending && !response_busy[command_pipe];
+    session_write[entry_pipe] = session_pending && !response_busy[entry_pipe];
   end
 
-  assign session_write_index = command_index;
-  assign session_write_entry = command_data[255:128];
+  assign session_write_index = entry_index;
+  assign session_write_entry = entry_data;
+
+  // Delay template and counter writes by seven cycles
+  // A session entry reaches the lookup of frames up to seven cycles later than
+  // an undelayed template or counter write taken in the same cycle would reach
+  // their template and Ns reads. The delay puts every template and counter
+  // write after the entry writes taken before it, so the commands of one pipe
+  // take effect in the order of its frames.
+  localparam int DELAY = 7;
+  localparam int SLOTS = 4;
+
+  logic             delayed_push;
+  logic             delayed_pop;
+  logic [DELAY:1]   delay_valid;
+  logic [1:0]       push_slot;
+  logic [1:0]       pop_slot;
+  logic [SLOTS-1:0] slot_counter;
+  logic [5:0]       slot_tunnel [SLOTS];
+  logic [255:0]     slot_data [SLOTS];
+
+  assign delayed_push = |take && (template_command || counter_command);
+  assign delayed_pop = delay_valid[DELAY];
+
+  // Drop the writes in flight on a reset or a shift, before any copy is written
+  always_ff @(posedge clk) begin
+    if (!rst_n || scan_en) begin
+      delay_valid <= '0;
+      push_slot <= 2'd0;
+      pop_slot <= 2'd0;
+    end else begin
+      delay_valid <= {delay_valid[DELAY-1:1], delayed_push};
+      if (delayed_push) begin
+        push_slot <= push_slot + 2'd1;
+      end
+      if (delayed_pop) begin
+        pop_slot <= pop_slot + 2'd1;
+      end
+    end
+  end
+
+  // Load the free slot on every take, because only a delayed write moves the slot on
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic         slot_clk;
+    logic         counter;
+    logic [5:0]   tunnel;
+    logic [255:0] data;
+
+    lac_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (|take && push_slot == 2'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      counter <= counter_command;
+      tunnel <= index[5:0];
+      data <= command[255:0];
+    end
+
+    assign slot_counter[s] = counter;
+    assign slot_tunnel[s] = tunnel;
+    assign slot_data[s] = data;
+  end
+
+  // Move the oldest write to the write register
+  // One data register feeds all four template copies, so the hold buffers that
+  // the SRAM inputs need are placed once, ahead of the fan-out. It loads through
+  // an enable rather than a clock gate, so that it keeps its word while scan_en
+  // is high and a write cut by the shift can finish after it.
+  logic [255:0] write_data;
+  logic [5:0]   write_tunnel;
+  logic         template_start;
+  logic         counter_start;
+  logic         template_first;
+  logic [3:0]   template_rest;
+
+  always_ff @(posedge clk) begin
+    if (delayed_pop) begin
+      write_data <= slot_data[pop_slot];
+      write_tunnel <= slot_tunnel[pop_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      template_start <= 1'b0;
+      counter_start <= 1'b0;
+    end else begin
+      template_start <= delayed_pop && !slot_counter[pop_slot] && !scan_en;
+      counter_start <= delayed_pop && slot_counter[pop_slot] && !scan_en;
+    end
+  end
+
+  // Write the counter in the first cycle
+  assign counter_write_valid = counter_start && !scan_en;
+  assign counter_write_tunnel = write_tunnel;
+  assign counter_write_value = write_data[255:240];
+
+  // Write each template copy unless its pipe reads it this cycle
+  // A copy whose pipe reads in the first cycle is written in a later one. Those
+  // copies have no reset and wait out scan_en, so that a reset or a shift after
+  // the first cycle never leaves the copies different. A reset or a shift in
+  // the first cycle writes no copy.
+  assign template_first = template_start && rst_n && !scan_en;
+
+  always_ff @(posedge clk) begin
+    template_rest <= ({4{template_first}} & template_read) | (template_rest & ({4{scan_en}} | template_read));
+  end
+
+  assign template_write = ({4{template_first}} | template_rest) & ~template_read & ~{4{scan_en}};
+  assign template_write_address = write_tunnel;
+  assign template_write_data = write_data;
 
 endmodule
