@@ -16,6 +16,15 @@ const
   COMMAND_BUDGET: 5;
   SESSION_TARGETS: 2;
 
+  -- A template or counter write taken in cycle X is carried out in cycle X+8
+  SPINE_DELAY: 8;
+
+  -- Cycles from a write to the first beat of the first frame that sees it. The
+  -- lookup registers the SRAM inputs, so an entry accepted in cycle Z is in the
+  -- table for reads from cycle Z+2.
+  SPINE_LAG: REQUEST_CYCLE - 1;
+  SESSION_LAG: SESSION_READ_CYCLE - 2;
+
   WRITTEN_TUNNEL: 0;
   TEMPLATE_WRITE: 0;
   COUNTER_WRITE: 1;
@@ -23,7 +32,17 @@ const
 
   IDLE: 0;
   COMMAND: TUNNELS + 1;
-  OBSERVED_COMMAND: TUNNELS + 2;
+  FIRST_COMMAND: TUNNELS + 2;
+  SECOND_COMMAND: TUNNELS + 3;
+
+  UNTAGGED: 0;
+  FIRST: 1;
+  SECOND: 2;
+
+  NOT_DECODED: 0;
+  HOLDING: 1;
+  TAKEN: 2;
+  IN_EFFECT: 3;
 
 type
   pipe_t: 0..PIPES-1;
@@ -32,21 +51,33 @@ type
   cycle_t: 0..LAST_CYCLE;
   rank_t: 0..PIPES-1;
   gap_t: 1..READ_SPACING-1;
+  target_t: 0..SESSION_TARGETS-1;
+  age_t: 1..SPINE_DELAY;
+  tag_t: UNTAGGED..SECOND;
+  order_t: FIRST..SECOND;
+  progress_t: NOT_DECODED..IN_EFFECT;
+  point_age_t: 0..SPINE_LAG;
 
   -- Input of one pipe in one cycle: idle, a request for tunnel input-1, or a decoded
-  -- command, which may be chosen as the one to follow
-  input_t: 0..OBSERVED_COMMAND;
+  -- command, which may be chosen as the first or the second one to follow
+  input_t: 0..SECOND_COMMAND;
 
-  -- Command content, chosen when it is issued: a template write, a counter write,
+  -- Command content, chosen when it is taken: a template write, a counter write,
   -- then a session write for pipe 0 or 1 on a free or a busy response link.
   -- Spine writes name tunnel 0 and frames read both tunnels.
   command_t: 0..2*SESSION_TARGETS+1;
 
   session_write_t: record
     valid: boolean;
-    target: pipe_t;
+    target: target_t;
     rank: rank_t;
-    observed: boolean;
+    tag: tag_t;
+  end;
+
+  spine_write_t: record
+    valid: boolean;
+    counter: boolean;
+    tag: tag_t;
   end;
 
 var
@@ -64,19 +95,25 @@ var
   last_issued: pipe_t;
   issue_idle: boolean;
 
-  -- Session write path, indexed by the pipe whose link carries the write
-  link_wait: array [pipe_t] of session_write_t;
-  link_port: array [pipe_t] of session_write_t;
-  lookup_input: array [pipe_t] of session_write_t;
-  lookup_pending: array [pipe_t] of session_write_t;
-  read_gap: array [pipe_t] of gap_t;
-  writes_in_flight: array [pipe_t] of 0..PIPES;
+  -- Template and counter writes, indexed by cycles since their take
+  spine_queue: array [age_t] of spine_write_t;
 
-  -- One command followed from its decode, counted in the cycles of its frame
-  observed_active: boolean;
-  observed_pipe: pipe_t;
-  observed_cycle: cycle_t;
-  observed_issued: boolean;
+  -- Session write path: spine register, link and lookup of the target pipe
+  spine_wait: session_write_t;
+  spine_send: session_write_t;
+  link: array [target_t] of session_write_t;
+  lookup_input: array [target_t] of session_write_t;
+  lookup_pending: array [target_t] of session_write_t;
+  read_gap: array [target_t] of gap_t;
+  writes_in_flight: array [target_t] of 0..PIPES;
+
+  -- Two commands of one pipe followed from their decode. The first is counted in
+  -- the cycles of its frame until it takes effect. A point age is the current
+  -- cycle less the first beat of the first frame that sees the command.
+  progress: array [order_t] of progress_t;
+  followed_pipe: pipe_t;
+  first_cycle: cycle_t;
+  point_age: array [order_t] of point_age_t;
 
   -- Choices for the coming cycle, made before its inputs
   requests_open: boolean;
@@ -110,64 +147,131 @@ begin
   return issue_idle & exists p: pipe_t do held[p] endexists;
 end;
 
-procedure clear_write(var w: session_write_t);
+-- The held command that the issuer takes next, if it takes one
+function next_taken(): pipe_t;
+var p: pipe_t;
+begin
+  p := last_issued;
+  for k: 1..PIPES do
+    p := next_pipe(p);
+    if held[p] then
+      return p;
+    end;
+  end;
+  return p;
+end;
+
+-- Whether the issuer takes a followed command in the coming cycle
+function followed_due(): boolean;
+begin
+  return issue_due() & progress[FIRST] != NOT_DECODED &
+         followed_pipe = next_taken() &
+         (progress[FIRST] = HOLDING | progress[SECOND] = HOLDING);
+end;
+
+procedure clear_session(var w: session_write_t);
 begin
   w.valid := false;
   undefine w.target;
   undefine w.rank;
-  undefine w.observed;
+  undefine w.tag;
+end;
+
+procedure clear_spine(var w: spine_write_t);
+begin
+  w.valid := false;
+  undefine w.counter;
+  undefine w.tag;
+end;
+
+procedure untag_session(var w: session_write_t);
+begin
+  if w.valid then
+    w.tag := UNTAGGED;
+  end;
 end;
 
 procedure end_observation();
 begin
-  observed_active := false;
-  undefine observed_pipe;
-  undefine observed_cycle;
-  undefine observed_issued;
+  -- Untag the writes still in flight
+  for a: age_t do
+    if spine_queue[a].valid then
+      spine_queue[a].tag := UNTAGGED;
+    end;
+  end;
+  untag_session(spine_wait);
+  untag_session(spine_send);
+  for q: target_t do
+    untag_session(link[q]);
+    untag_session(lookup_input[q]);
+    untag_session(lookup_pending[q]);
+  end;
+
+  for k: order_t do
+    progress[k] := NOT_DECODED;
+    undefine point_age[k];
+  end;
+  undefine followed_pipe;
+  undefine first_cycle;
 end;
 
-procedure move_up(var w: session_write_t; target: pipe_t);
+-- Record that a followed command takes effect in this cycle, with its point lag
+-- cycles back, and compare it with the other command of the pipe
+procedure take_effect(tag: order_t; lag: point_age_t);
+var other: order_t;
+begin
+  if tag = FIRST then
+    assert first_cycle >= lag "change seen by a frame older than its configuration frame";
+    assert first_cycle - lag <= POINT_WINDOW "change later than the configuration window";
+    undefine first_cycle;
+  end;
+  progress[tag] := IN_EFFECT;
+
+  other := FIRST + SECOND - tag;
+  if progress[other] = IN_EFFECT then
+    if tag = SECOND then
+      assert point_age[FIRST] >= lag "later command of a pipe takes effect before the earlier one";
+    else
+      assert point_age[SECOND] <= lag "later command of a pipe takes effect before the earlier one";
+    end;
+    end_observation();
+  else
+    point_age[tag] := lag;
+  end;
+end;
+
+procedure move_up(var w: session_write_t; target: target_t);
 begin
   if w.valid & w.target = target & w.rank > 0 then
     w.rank := w.rank - 1;
   end;
 end;
 
--- Write a session entry into the table of pipe q in the current cycle
-procedure apply_session_write(q: pipe_t; w: session_write_t);
+-- Accept a session entry into the table of pipe q in the current cycle
+procedure apply_session_write(q: target_t; w: session_write_t);
 begin
   assert w.target = q "session write reached a pipe other than its owner";
   assert w.rank = 0 "session writes applied out of order or one was lost";
   writes_in_flight[q] := writes_in_flight[q] - 1;
 
-  for r: pipe_t do
-    move_up(link_wait[r], q);
-    move_up(link_port[r], q);
+  move_up(spine_wait, q);
+  move_up(spine_send, q);
+  for r: target_t do
+    move_up(link[r], q);
     move_up(lookup_input[r], q);
     move_up(lookup_pending[r], q);
   end;
 
-  -- Frames that read the entry after this cycle see it
-  if w.observed then
-    assert observed_cycle + 1 >= SESSION_READ_CYCLE "session write seen by a frame older than its command";
-    assert observed_cycle + 1 - SESSION_READ_CYCLE <= POINT_WINDOW "session write later than the configuration window";
-    end_observation();
+  if w.tag != UNTAGGED then
+    take_effect(w.tag, SESSION_LAG);
   end;
 end;
 
--- Check the point of a template or counter write issued in this cycle
-procedure check_spine_point();
-begin
-  assert observed_cycle + 1 >= REQUEST_CYCLE "spine write seen by a frame older than its command";
-  assert observed_cycle + 1 - REQUEST_CYCLE <= POINT_WINDOW "spine write later than the configuration window";
-  end_observation();
-end;
-
-function arrivals(): 0..PIPES;
-var count: 0..PIPES;
+function arrivals(): 0..SESSION_TARGETS;
+var count: 0..SESSION_TARGETS;
 begin
   count := 0;
-  for q: pipe_t do
+  for q: target_t do
     if lookup_input[q].valid & isundefined(read_gap[q]) then
       count := count + 1;
     end;
@@ -177,7 +281,7 @@ end;
 
 
 -- Offer each pipe the inputs that can change the state or fail a check. Requests
--- change nothing unless a spine write is issued in the cycle or some word is
+-- change nothing unless a spine write is carried out in the cycle or some word is
 -- stale, and a command that meets a held one is dropped without effect.
 procedure update_offers();
 begin
@@ -187,11 +291,14 @@ begin
       offered[p][t + 1] := requests_open & !deferred_valid[p];
     end;
     if held[p] then
-      offered[p][COMMAND] := observed_active & observed_pipe = p & !observed_issued;
+      offered[p][COMMAND] := progress[FIRST] = HOLDING & followed_pipe = p;
     else
       offered[p][COMMAND] := commands_left > 0;
     end;
-    offered[p][OBSERVED_COMMAND] := !held[p] & !observed_active & commands_left > 0;
+    offered[p][FIRST_COMMAND] := !held[p] & progress[FIRST] = NOT_DECODED & commands_left > 0;
+    offered[p][SECOND_COMMAND] := !held[p] & commands_left > 0 &
+                                  (progress[FIRST] = TAKEN | progress[FIRST] = IN_EFFECT) &
+                                  progress[SECOND] = NOT_DECODED & followed_pipe = p;
   end;
 end;
 
@@ -209,12 +316,19 @@ begin
     deferred_valid[p] := false;
     undefine deferred_tunnel[p];
     held[p] := false;
-    clear_write(link_wait[p]);
-    clear_write(link_port[p]);
-    clear_write(lookup_input[p]);
-    clear_write(lookup_pending[p]);
-    undefine read_gap[p];
-    writes_in_flight[p] := 0;
+  end;
+
+  for a: age_t do
+    clear_spine(spine_queue[a]);
+  end;
+  clear_session(spine_wait);
+  clear_session(spine_send);
+  for q: target_t do
+    clear_session(link[q]);
+    clear_session(lookup_input[q]);
+    clear_session(lookup_pending[q]);
+    undefine read_gap[q];
+    writes_in_flight[q] := 0;
   end;
 
   commands_left := COMMAND_BUDGET;
@@ -233,17 +347,13 @@ end;
 ruleset command: command_t; read: boolean do
 rule "choose"
   choice_needed & !choice_made &
-  (command = 0 | issue_due()) &
+  (command = 0 | followed_due()) &
   (!read | arrivals() = 1)
 ==>
 begin
   choice_made := true;
-  if issue_due() then
+  if followed_due() then
     chosen_command := command;
-    if command < SESSION_WRITE then
-      requests_open := true;
-      update_offers();
-    end;
   end;
   chosen_read := read;
 end;
@@ -258,12 +368,14 @@ var
   read_now: boolean;
   issuing: boolean;
   issue_pipe: pipe_t;
-  is_observed: boolean;
+  tag: tag_t;
   command: command_t;
   read: boolean;
   t: tunnel_t;
-  q: pipe_t;
+  q: target_t;
   w: session_write_t;
+  s: spine_write_t;
+  queue_before: array [age_t] of spine_write_t;
 begin
   command := 0;
   read := false;
@@ -296,7 +408,14 @@ begin
       end;
     end;
   end;
-  is_observed := issuing & observed_active & observed_pipe = issue_pipe & !observed_issued;
+  tag := UNTAGGED;
+  if issuing & progress[FIRST] != NOT_DECODED & followed_pipe = issue_pipe then
+    if progress[FIRST] = HOLDING then
+      tag := FIRST;
+    elsif progress[SECOND] = HOLDING then
+      tag := SECOND;
+    end;
+  end;
 
   -- Read the template copies and number the frames
   for p: pipe_t do
@@ -319,8 +438,35 @@ begin
     end;
   end;
 
+  -- Carry out the template or counter write that leaves the queue
+  s := spine_queue[SPINE_DELAY];
+  if s.valid then
+    t := WRITTEN_TUNNEL;
+    if s.counter then
+      -- Load the written value behind this cycle's frames, which keep the old count
+      counter_offset[t] := 0;
+    else
+      -- Defer the write on every copy that is read in this cycle
+      for p: pipe_t do
+        copy_current[p][t] := false;
+      end;
+      for p: pipe_t do
+        if is_request(input[p]) then
+          deferred_valid[p] := true;
+          deferred_tunnel[p] := t;
+        else
+          assert !written[p] "template copy written twice in one cycle";
+          copy_current[p][t] := true;
+        end;
+      end;
+    end;
+    if s.tag != UNTAGGED then
+      take_effect(s.tag, SPINE_LAG);
+    end;
+  end;
+
   -- Serve the session tables and move the links on
-  for r: pipe_t do
+  for r: target_t do
     read_now := read & lookup_input[r].valid & isundefined(read_gap[r]);
     if read_now then
       assert !lookup_pending[r].valid "session write lost behind a pending one";
@@ -343,67 +489,65 @@ begin
       read_gap[r] := 1;
     end;
 
-    lookup_input[r] := link_port[r];
-    link_port[r] := link_wait[r];
-    clear_write(link_wait[r]);
+    lookup_input[r] := link[r];
+    clear_session(link[r]);
   end;
+
+  -- Send the spine's session write on the target's link
+  if spine_send.valid then
+    link[spine_send.target] := spine_send;
+  end;
+  spine_send := spine_wait;
+  clear_session(spine_wait);
 
   -- Check drops against the held command's age
   for p: pipe_t do
-    if is_command(input[p]) & held_before[p] & observed_active & observed_pipe = p & !observed_issued then
-      assert observed_cycle - DECODE_CYCLE < SAFE_SPACING "command dropped although its frame came 12 cycles after the held one";
+    if is_command(input[p]) & held_before[p] & progress[FIRST] = HOLDING & followed_pipe = p then
+      assert first_cycle - DECODE_CYCLE < SAFE_SPACING "command dropped although its frame came 12 cycles after the held one";
     end;
   end;
 
-  -- Carry out the issued command
-  if issuing then
-    if command = TEMPLATE_WRITE then
-      -- Defer the write on every copy that is read in this cycle
-      t := WRITTEN_TUNNEL;
-      for p: pipe_t do
-        copy_current[p][t] := false;
-      end;
-      for p: pipe_t do
-        if is_request(input[p]) then
-          deferred_valid[p] := true;
-          deferred_tunnel[p] := t;
-        else
-          assert !written[p] "template copy written twice in one cycle";
-          copy_current[p][t] := true;
-        end;
-      end;
-      if is_observed then
-        check_spine_point();
-      end;
+  -- Age the queued template and counter writes
+  queue_before := spine_queue;
+  for a: age_t do
+    if a = 1 then
+      clear_spine(spine_queue[a]);
+    else
+      spine_queue[a] := queue_before[a - 1];
+    end;
+  end;
 
-    elsif command = COUNTER_WRITE then
-      -- Load the written value behind this cycle's frames, which keep the old count
-      t := WRITTEN_TUNNEL;
-      counter_offset[t] := 0;
-      if is_observed then
-        check_spine_point();
-      end;
+  -- Carry out the taken command. Commands that are not followed only
+  -- occupy the issuer.
+  if issuing & tag = UNTAGGED then
+    held[issue_pipe] := false;
+    last_issued := issue_pipe;
+    issue_idle := false;
+
+  elsif issuing then
+    if command < SESSION_WRITE then
+      spine_queue[1].valid := true;
+      spine_queue[1].counter := command = COUNTER_WRITE;
+      spine_queue[1].tag := tag;
 
     else
       q := (command - SESSION_WRITE) / 2;
       w.valid := true;
       w.target := q;
       w.rank := writes_in_flight[q];
-      w.observed := is_observed;
+      w.tag := tag;
       writes_in_flight[q] := writes_in_flight[q] + 1;
 
       -- Wait one cycle when a response holds the link
       if (command - SESSION_WRITE) % 2 = 1 then
-        assert !link_wait[q].valid "session write overwrites a waiting one";
-        link_wait[q] := w;
+        assert !spine_wait.valid "session write overwrites a waiting one";
+        spine_wait := w;
       else
-        assert !link_port[q].valid "session write meets another on the link";
-        link_port[q] := w;
-      end;
-      if is_observed then
-        observed_issued := true;
+        assert !spine_send.valid "session write meets another in the spine";
+        spine_send := w;
       end;
     end;
+    progress[tag] := TAKEN;
 
     held[issue_pipe] := false;
     last_issued := issue_pipe;
@@ -419,23 +563,41 @@ begin
       held[p] := true;
       commands_left := commands_left - 1;
     end;
-    if input[p] = OBSERVED_COMMAND then
-      observed_active := true;
-      observed_pipe := p;
-      observed_cycle := DECODE_CYCLE;
-      observed_issued := false;
+    if input[p] = FIRST_COMMAND then
+      progress[FIRST] := HOLDING;
+      followed_pipe := p;
+      first_cycle := DECODE_CYCLE;
+    end;
+    if input[p] = SECOND_COMMAND then
+      progress[SECOND] := HOLDING;
     end;
   end;
 
-  if observed_active then
-    observed_cycle := observed_cycle + 1;
+  -- Count the cycles of the first command's frame
+  if progress[FIRST] = HOLDING | progress[FIRST] = TAKEN then
+    first_cycle := first_cycle + 1;
   end;
-  choice_needed := issue_due() | arrivals() = 1;
-  requests_open := exists p: pipe_t do
+
+  -- Age the points already reached. Every later write has its point after
+  -- the first command's once that point is SPINE_LAG cycles old.
+  if progress[FIRST] = IN_EFFECT then
+    if point_age[FIRST] = SPINE_LAG then
+      end_observation();
+    else
+      point_age[FIRST] := point_age[FIRST] + 1;
+    end;
+  elsif progress[SECOND] = IN_EFFECT then
+    assert point_age[SECOND] < SPINE_LAG "later command of a pipe takes effect before the earlier one";
+    point_age[SECOND] := point_age[SECOND] + 1;
+  end;
+
+  choice_needed := followed_due() | arrivals() = 1;
+  requests_open := spine_queue[SPINE_DELAY].valid |
+                   exists p: pipe_t do
                        deferred_valid[p] |
                        exists u: tunnel_t do !copy_current[p][u] endexists
                      endexists |
-                     exists u: tunnel_t do counter_offset[u] != 0 endexists;
+                   exists u: tunnel_t do counter_offset[u] != 0 endexists;
   update_offers();
 end;
 
@@ -446,9 +608,9 @@ rule "cycle"
   choice_made = choice_needed &
   (i0 >= COMMAND & !held[0] ? 1 : 0) + (i1 >= COMMAND & !held[1] ? 1 : 0) +
   (i2 >= COMMAND & !held[2] ? 1 : 0) + (i3 >= COMMAND & !held[3] ? 1 : 0) <= commands_left &
-  (i1 != OBSERVED_COMMAND | i0 != OBSERVED_COMMAND) &
-  (i2 != OBSERVED_COMMAND | (i0 != OBSERVED_COMMAND & i1 != OBSERVED_COMMAND)) &
-  (i3 != OBSERVED_COMMAND | (i0 != OBSERVED_COMMAND & i1 != OBSERVED_COMMAND & i2 != OBSERVED_COMMAND))
+  (i1 != FIRST_COMMAND | i0 != FIRST_COMMAND) &
+  (i2 != FIRST_COMMAND | (i0 != FIRST_COMMAND & i1 != FIRST_COMMAND)) &
+  (i3 != FIRST_COMMAND | (i0 != FIRST_COMMAND & i1 != FIRST_COMMAND & i2 != FIRST_COMMAND))
 ==>
 begin
   clock(i0, i1, i2, i3);
@@ -457,10 +619,10 @@ end;
 
 
 invariant "command held for at most eight cycles"
-  (observed_active & !observed_issued) -> observed_cycle <= DECODE_CYCLE + HELD_LIMIT;
+  progress[FIRST] = HOLDING -> first_cycle <= DECODE_CYCLE + HELD_LIMIT;
 
-invariant "session write applied inside the configuration window"
-  observed_active -> observed_cycle + 1 - SESSION_READ_CYCLE <= POINT_WINDOW;
+invariant "change takes effect inside the configuration window"
+  progress[FIRST] = TAKEN -> first_cycle - SPINE_LAG <= POINT_WINDOW;
 
 invariant "session writes in flight stay bounded"
-  forall p: pipe_t do writes_in_flight[p] < PIPES endforall;
+  forall q: target_t do writes_in_flight[q] < PIPES endforall;
