@@ -145,24 +145,26 @@ module lac_config #(
   assign counter_command = opcode == 8'h02 && 32'(index) < NUM_TUNNELS;
   assign session_command = opcode == 8'h03 && target_pipe < 8'd4 && 32'(entry_tunnel) < NUM_TUNNELS;
 
-  // Hold the session entry being sent
-  logic [127:0] entry_data;
-  logic [9:0]   entry_index;
-  logic [1:0]   entry_pipe;
+  // Hold the command being carried out
+  logic [255:0] command_data;
+  logic [9:0]   command_index;
+  logic [1:0]   command_pipe;
+  logic         command_counter;
   logic         session_pending;
-  logic         entry_clk;
+  logic         data_clk;
 
-  lac_clock_gate u_entry_gate (
+  lac_clock_gate u_data_gate (
     .clk       (clk),
     .enable    (|take),
     .scan_en   (scan_en),
-    .gated_clk (entry_clk)
+    .gated_clk (data_clk)
   );
 
-  always_ff @(posedge entry_clk) begin
-    entry_data <= command[255:128];
-    entry_index <= index[9:0];
-    entry_pipe <= target_pipe[1:0];
+  always_ff @(posedge data_clk) begin
+    command_data <= command[255:0];
+    command_index <= index[9:0];
+    command_pipe <= target_pipe[1:0];
+    command_counter <= counter_command;
   end
 
   always_ff @(posedge clk) begin
@@ -178,11 +180,11 @@ module lac_config #(
   // Send the session entry when the pipe's link is free
   always_comb begin
     session_write = 4'd0;
-    session_write[entry_pipe] = session_pending && !response_busy[entry_pipe];
+    session_write[command_pipe] = session_pending && !response_busy[command_pipe];
   end
 
-  assign session_write_index = entry_index;
-  assign session_write_entry = entry_data;
+  assign session_write_index = command_index;
+  assign session_write_entry = command_data[255:128];
 
   // Delay template and counter writes by seven cycles
   // A session entry reaches the lookup of frames up to seven cycles later than
@@ -193,7 +195,6 @@ module lac_config #(
   localparam int DELAY = 7;
   localparam int SLOTS = 4;
 
-  logic             delayed_push;
   logic             delayed_pop;
   logic [DELAY:1]   delay_valid;
   logic [1:0]       push_slot;
@@ -202,7 +203,6 @@ module lac_config #(
   logic [5:0]       slot_tunnel [SLOTS];
   logic [255:0]     slot_data [SLOTS];
 
-  assign delayed_push = |take && (template_command || counter_command);
   assign delayed_pop = delay_valid[DELAY];
 
   // Drop the writes in flight on a reset or a shift, before any copy is written
@@ -212,8 +212,8 @@ module lac_config #(
       push_slot <= 2'd0;
       pop_slot <= 2'd0;
     end else begin
-      delay_valid <= {delay_valid[DELAY-1:1], delayed_push};
-      if (delayed_push) begin
+      delay_valid <= {delay_valid[DELAY-1:1], |take && (template_command || counter_command)};
+      if (delay_valid[1]) begin
         push_slot <= push_slot + 2'd1;
       end
       if (delayed_pop) begin
@@ -222,7 +222,8 @@ module lac_config #(
     end
   end
 
-  // Load the free slot on every take, because only a delayed write moves the slot on
+  // Copy the command register into a slot in the cycle after the take, to keep
+  // the slots' load off the arbitration path
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic         slot_clk;
     logic         counter;
@@ -231,15 +232,15 @@ module lac_config #(
 
     lac_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (|take && push_slot == 2'(s)),
+      .enable    (delay_valid[1] && push_slot == 2'(s)),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      counter <= counter_command;
-      tunnel <= index[5:0];
-      data <= command[255:0];
+      counter <= command_counter;
+      tunnel <= command_index[5:0];
+      data <= command_data;
     end
 
     assign slot_counter[s] = counter;
