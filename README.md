@@ -74,20 +74,20 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 | `make signoff-pipe`, `make signoff-top` | the full sign-off of one level |
 | `make scan-sim` | the scan shift simulation through all 48 chains (`PIPE_DB`, `TOP_DB`) |
 | `make check-targets` | the targets that `signoff` does not measure: outline, utilization, channels, routing layers, SLVT share, IR drop of both levels added, latency and round trip |
-| `make flat-timing` | flat timing of the top with each partition's netlist and parasitics, at SS and FF, with each port's budget against its slack in every instance |
+| `make flat-timing` | flat timing of the top with each partition's netlist and parasitics: setup at SS, hold at SS and hold at FF, with each port's budget against its slack in every instance |
 | `make views`, `make check-views` | the hand-off views of both levels under `build/views/`, and their check against the routed partition |
 | `make pictures` | layout pictures of both routed levels under `build/pictures/` |
 | `make signoff` | both levels to GDS, both full sign-offs, the scan simulation, the target check, flat timing and the four-state reset check, from a clean checkout (`scripts/signoff_all.sh`); the views and pictures are built by their own targets |
 
 ## Testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. On clean clones of bfc6fc8, ddd2faf and 912121f with an empty HOME it took about 13 minutes beside the layout runs of those sessions (8 passed, 0 failed).
+The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. The bench has twelve runs, one per case in `tests/cases/`, among them `config_order` (an entry write followed 4 to 12 cycles later by a template or counter write of the same pipe, whose outcomes must keep the pipe's order) and `reset` (which ends with a template write cut by a reset 1 to 24 cycles after its frame), and the scan-enable bench cuts template writes with a one-cycle `scan_en` pulse in the same way. It ends with a line `N passed, N failed`. On clean clones of bfc6fc8, ddd2faf and 912121f with an empty HOME it took about 13 minutes beside the layout runs of those sessions (8 passed, 0 failed).
 
 Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). In the release run r39 (record r39_release_build), `make scan-sim` passed all 48 chains, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization), `make flat-timing` passed at SS and FF, and the four-state reset check passed. `make views` built every hand-off view from r39's databases, `make check-views` passed all 13 items, with the partition's Liberty views within 1.3 ps of the routed partition on the port arcs checked, and `make check-views-fails` rejected all 16 bad views. The other bad-input checks were not run on r39, and were last run on earlier databases.
 
 ## RTL freeze
 
-The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs in CI with the mutants. Later RTL changes need a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs in CI with the mutants. Later RTL changes need a reason from a report, a review finding or a failing test. The configuration decoder changed after release 1.0 (commit 0ca7b68), on bench cases that failed on it: `config_order` (a template or counter write reached frames ahead of an entry write that its pipe sent earlier), the last part of `reset` and the scan-enable bench (a template write cut by a reset or by `scan_en` left the four copies different).
 
 ## Open items
 
@@ -102,4 +102,3 @@ What is not met yet, and known weaknesses. Each miss of a sign-off check stands 
 - The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Three arrangements at 53% overflowed their global route: the register files in the west column and split between west and east (run r14, best 4,110 overflowed edges when rebuilt on aba3ba5), and the SRAM row between two bands (run r31, 11,551). The 84 um SRAMs and the ratio leave 19.68 um of band height for about 570 east-west nets. The top's die, 128,584 um2 against 120,000 um2 (runs r38 and r39), narrows only with the partition.
 - In the partition's r18 and r27 sign-offs, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. The partition's draws of runs r33, r35, r38 and r39 leave the same three and the same control mutant. A fourth, the reset value of `req_tunnel` with bit 1 inverted (`rtl/lac_lookup.sv` line 199), survives the partition's own bench, which is the top bench, because the spine reads `req_tunnel` only with `req_valid`. The partition bench checks that `req_tunnel` is 0 without `req_valid` and kills it, but `signoff run --release` counts only the own bench, so the partition's release score is 86.7% against 85%. Two mutants of the top's draws of r33, r35, r38 and r39 survive: the shifter's header-flag enable in `u_pipe0` (`emit & header_beat`, as above) and the response gate's enable of `u_pipe1` stuck at 1. The spine's response stages hold their last response or session entry between valid responses, and the response register loads both of those anyway, so no top port tells the second apart. The partition bench drives responses with `rsp_valid` low and checks that they are ignored, but that mutant was not in the partition's draw. Both are argued, not proven. An earlier top draw also left the context-lane load (`newest_valid && newest_sop`), for the same reason as the header-flag enable.
 - The scan-enable bench cannot see the SRAM wrappers' own gating, because the spine drops commands while `scan_en` is high before they reach a wrapper.
-- OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the flow's own shift-mode check clocks each gate's output with a generated clock of its own. The sign-off command times the gates itself.
