@@ -39,3 +39,8 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # functional minimum from flat timing. The ECO repairs hold in func only, and with 0 here
 # the shift check missed by 26.8 ps at FF on a path that func credits with 95 ps (run r33).
 set_input_delay {*}$outside -min 95 [get_ports rst_n]
+
+# The top's scan enable tree brings scan_en to every copy at least 246 ps after the copy's
+# mean register clock at FF (run r40's top at its tree stage), against 0 above. 100 ps keeps
+# more than half of that as margin for the routed top.
+set_input_delay {*}$outside -min 100 [get_ports scan_en]

@@ -79,6 +79,15 @@ input_ns = [0.095, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# scan enable in shift: the top's scan enable tree delivers it 246 ps or more after a copy's
+# mean clock at FF (run r40's top at its tree stage)
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.100, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
