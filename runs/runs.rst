@@ -496,3 +496,24 @@ Every run that decided something has a record beside this table. Slacks are at t
      - not applicable
      - not applicable
      - scan simulation of 48 chains, target check (10 passed, 1 open), reset check, ``make check-views`` (13 items) and ``make check-views-fails`` (16 cases) pass
+   * - r40
+     - ``lac_pipe``
+     - 7109335 (partition inputs unchanged up to 0786115), from an empty build folder; shift constraints and sign-off configuration of 79d0f5b
+     - full sign-off (SIGNOFF OPEN: die area only), after a first sign-off that missed hold in ``shift`` by 0.5 ps at ``scan_en``
+     - +5.8 (sign-off, SS)
+     - 0.00
+     - +0.5 ps at FF in ``func``, +5.0 ps in ``shift`` (sign-off)
+     - none (global route)
+     - 0 markers after the closing route (33 found); routing, DRC (53 of 264 windows) and LVS pass
+     - 23,557 um2 die; no slew pin over 320 ps
+   * - r40 top
+     - ``orache_lac``
+     - 0786115, on r40's partition
+     - global route; detailed route running at the time of the record
+     - +13.9 (placement), +2.0 (global route)
+     - 0.00
+     - +3.6 ps at FF (global route); 3,595 hold cells after the tree
+     - none (global route)
+     - not run
+     - 128,584 um2 die; 83% placed utilization with the partitions
+

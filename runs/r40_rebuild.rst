@@ -1,0 +1,104 @@
+r40: both levels rebuilt on the mended configuration decoder
+============================================================
+
+Run r40 rebuilds both levels from an empty build folder after two changes to release 1.0. The configuration decoder now delays template and counter writes by seven cycles and never leaves the template copies different after a reset or a shift (commits 0ca7b68 and 8b54647), and ``scan_en`` is timed in the shift mode with no constant on it (commit 93ecb0b). The partition was built with ``make gds top-views THREADS=8`` at commit 7109335, whose partition inputs are those of every later commit of this run (the partition's synthesis was repeated at 0786115 and gave the same netlist byte for byte). The top was started with ``make top-gds`` at 0786115 on that partition.
+
+.. image:: r40_lac_pipe_final.png
+   :width: 700
+   :alt: lac_pipe as routed in run r40, the delay register files and session SRAMs along the north edge, the parser in the west column, the lookup's registers in the SRAM channels and the south band, the header builder and byte shifter in the east column
+
+The partition build
+-------------------
+
+The partition's RTL, constraints of its flow stages and flow scripts are those of release 1.0, but this machine's tools did not repeat run r39. Synthesis gives the same cell count as r39 in sign-off (19,809), while the clock tree database differs from r39's (SHA-256 94e5713311525371 against 222b08d974a26e46), and the detailed route took 80 minutes and 32 passes against r39's 28 minutes. The stages, with the figures that each printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - global route
+     - no overflow (25.3% of resources used)
+   * - detailed route
+     - 0 violations after 32 passes (3,053 after the third)
+   * - ECO
+     - setup -24.0 ps at SS after its route, +10.9 ps after swapping 553 cells to SLVT (567 of 24,847 in all, 2.3%), hold -4.0 ps at FF on 37 endpoints, 57 minutes
+   * - post-route repair
+     - round 1: setup +6.6 ps, hold +1.1 ps at FF, no slew pin over; round 2 found nothing to repair; the closing route found 33 markers and removed them (25 minutes)
+
+Sign-off
+--------
+
+The first sign-off of the partition (``signoff run signoff/lac_pipe.toml``) failed on two items:
+
+::
+
+   fail hold/shift/FF: -0.000467 ns (at least 0), scan_en to reset_n$_DFF_P_/SE; 1 of 16208 endpoints miss
+   fail exceptions: 1, recorded as 2 (within 0.02)
+   fail timed_endpoints: 28571, recorded as 23440 (within 469)
+
+The record items follow from timing ``scan_en`` in the shift mode. Its case analysis is gone, so one exception fewer is counted and 5,131 more endpoints are timed, about one for each of the 5,114 registers' scan enable pins and the rest at clock gate test enables and SRAM enable gates. The hold miss is on the direct path from the ``scan_en`` port buffer to the scan enable pin of the partition's own reset register, with the port's minimum input delay of 0. In the top, ``scan_en`` reaches each copy through the top's scan enable tree. On r40's top at its tree stage (FF, shift constraints, placement parasitics) it arrives at ``u_pipe2/scan_en``, the earliest copy, at 664.5 ps, and that copy's mean register clock at FF is 418.0 ps (its clock pin at 245.8 ps, late, plus the 172.2 ps insertion delay of its timing model), so ``scan_en`` comes at least 246 ps after it. The partition's shift-mode minimum for ``scan_en`` is therefore 100 ps (commit 79d0f5b), in the constraints and in the sign-off configuration, and ``runs/signoff.csv`` was recorded with ``--record``. The sign-off after it:
+
+::
+
+   SIGNOFF OPEN lac_pipe (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - r40
+     - r39
+   * - setup at SS, func
+     - +5.8 ps (``rsp_template[112]``)
+     - +1.4 ps
+   * - hold at FF, func
+     - +0.5 ps (``rx_data[200]``)
+     - +1.1 ps
+   * - hold in shift, FF
+     - +5.0 ps
+     - +1.3 ps
+   * - clock slew at TT (limit 60 ps)
+     - 27.8 ps
+     - 27.5 ps
+   * - port skew at SS, TT, FF (limit 44.4 ps)
+     - 31.5, 29.9, 29.0 ps
+     - 35.1, 32.8, 31.6 ps
+   * - worst slew (limit 320 ps)
+     - 318.7 ps
+     - 316.4 ps
+   * - IR drop, VDD and VSS (limit 0.5%)
+     - 0.43%, 0.35%
+     - 0.43%, 0.35%
+   * - routing, DRC, LVS
+     - pass (53 of 264 windows)
+     - pass
+   * - power at TT, workload
+     - 77.0 mW
+     - 77.0 mW
+   * - mutants, own bench
+     - 26 of 30 (86.7%)
+     - 26 of 30
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - die area (goal 20,000 um2)
+     - 23,557 um2, open
+     - 23,557 um2, open
+
+The bench in this sign-off runs the mended decoder with the partition's netlist, including the new cases ``config_order`` and the reset sweep at the end of ``reset``, in RTL and on the synthesized and final netlists (gatesim 24 of 24).
+
+A trial of the top
+------------------
+
+While the partition was routed, the top was taken to its global route in a separate build folder at 4 threads, on timing views made from the partition's detailed-route database (not its final one). Its placement missed setup by 5.1 ps, from ``u_spine.u_config.held[2]`` through the arbitration to the session entry index. The first form of the mend loaded the four queue slots straight from the arbitration's command mux, which put five loads on each command bit (the slots and the entry register) on the path that release 1.0 closed with one. Commit 8b54647 restores the command register of release 1.0 and copies it into a slot in the next cycle. The trial top then placed at +3.1 ps on the Ns loop, and its global route had no overflow, with setup at -4.4 ps and hold at +8.5 ps after the stage's repair. Its tree stage added 3,728 hold cells, 847 of them on the slot inputs, which the command register now drives directly.
+
+The top build
+-------------
+
+The top of r40 placed at +13.9 ps at SS (83% utilization with the partitions), its tree stage added 3,595 hold cells (2,375 in r39), and its global route had no overflow, with setup +2.0 ps and hold +3.6 ps after the stage's repair. On its tree-stage database in the shift mode at FF every path from ``scan_en`` holds by 111 ps or more. The top's detailed route was running when this record was written, and the ECO, the repair, the top's sign-off, flat timing and the project's scan, target, view and reset checks of r40 had not run.
+
+Not run
+-------
+
+``make check-targets``, ``make scan-sim``, ``make flat-timing`` (now with hold at SS), ``make budget-report``, the views and their checks were not run on r40, because they need the routed top. The bad-input checks other than ``make budget-report-fails`` (run in this session on its cases, 14 of 14 as expected) were not run. ``make model`` ran in this session on the mended timing and passed both models. DRC runs on the sign-off's sampled windows only, and the SRAM timing views are typical only, so every timing figure is an estimate.

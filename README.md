@@ -4,6 +4,8 @@ Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE 
 
 Release 1.0 is declared at commit 1217c4e and is not signed off. Run r39 rebuilt both levels from that commit with `make signoff`, in a fresh clone with an empty build folder, and ran `signoff run --release` at each level; its databases are equal byte for byte to those of run r38. The partition `lac_pipe` ends SIGNOFF OPEN on its die-area goal alone, with its 28 other checks passing, setup by +1.4 ps at SS and hold by +1.1 ps at FF. The top `orache_lac` ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, with its 28 other checks passing: setup +12.6 ps, hold +2.7 ps, port skew 33.8 ps, clock slew 44.1 ps, routing, DRC on its sampled windows, LVS and IR drop (1.88%). `signoff run --release` fails at both levels on those items alone, because a release admits no open item. Flat timing of both levels passes at SS and FF, and the scan simulation, the target check (with the partition's starting utilization open) and the reset check pass. The misses that stop the sign-off are the die areas of both levels and the partition's starting utilization, each missed after three outlines of the partition (runs r14 and r31), and they are listed under Open items.
 
+Since release 1.0 the configuration decoder has been mended, because it let a template or counter write reach frames ahead of an entry write that the same pipe sent earlier, and let a reset or a shift leave the four template copies different. `scan_en` is now timed in the shift mode. Run r40 rebuilds both levels on these commits. Its partition ends SIGNOFF OPEN on its die-area goal alone, with 28 checks passing, setup +5.8 ps at SS and hold +0.5 ps at FF. Its top had reached detailed routing when this was written, so the top's rows below, flat timing and the project's checks are still those of release 1.0 (run r39), which has the old decoder, and the top of r40 is not signed off.
+
 <img src="runs/r39_orache_lac_final.png" width="260" alt="orache_lac as routed in run r39: four partitions stacked north to south around the spine, each with its session SRAM row, parser, delay line, header builder and byte shifter coloured by unit, and the spine's four template macros in one row between them">
 
 ## Targets and results
@@ -13,28 +15,29 @@ Release 1.0 is declared at commit 1217c4e and is not signed off. Run r39 rebuilt
 | throughput, cycles per 64-byte frame per pipe | 4 | 4.0 | sign-off bench `test=workload`, r39 (1217c4e) |
 | latency, first ingress to first egress beat | 18 cycles, equal for all pipes | 18 on every pipe | sign-off bench, r39; bench monitor per pipe |
 | spine round trip | 8 cycles or less, equal for all pipes | 6 on every pipe | `scripts/check_targets.py bench` (RTL run with the bench's probes), r39 |
-| partition cells | 26,000 estimate (limit 52,000 x 1.5) | 24,826 placed, fill aside (19,809 at synthesis) | sign-off, r39 |
+| partition cells | 26,000 estimate (limit 52,000 x 1.5) | 24,847 after the ECO, fill aside (19,809 at synthesis) | sign-off, r40 |
 | spine cells | 16,000 estimate (limit 32,000 x 1.5) | 19,342 at `NUM_TUNNELS` 32, at synthesis | sign-off, r39 |
-| `lac_pipe` setup at SS, func | 0 | +1.4 ps | sign-off, r39 |
-| `lac_pipe` hold, func | 0 | +1.1 ps at FF, +11.2 ps at SS | sign-off, r39 |
-| `lac_pipe` shift mode | 0 | setup +5.60 ns, hold +1.3 ps | sign-off, r39 |
-| `lac_pipe` router violations, DRC, LVS | none | 0, pass (53 of 264 windows), pass | sign-off, r39 |
-| `lac_pipe` static IR drop | 0.5% per rail | 0.43% VDD, 0.35% VSS | sign-off, r39 |
-| `lac_pipe` clock | slew 60 ps at TT, port registers within 44 ps of the mean | slew 27.5 ps; port skew 35.1 ps at SS; latency 316 ps at SS | sign-off, r39 |
-| `lac_pipe` slew | 320 ps | no pin over, worst 316 ps | sign-off, r39 |
-| `lac_pipe` power | none | 77.0 mW at TT (workload) | sign-off, r39 |
+| `lac_pipe` setup at SS, func | 0 | +5.8 ps | sign-off, r40 |
+| `lac_pipe` hold, func | 0 | +0.5 ps at FF, +11.7 ps at SS | sign-off, r40 |
+| `lac_pipe` shift mode, `scan_en` timed | 0 | setup +4.46 ns, hold +5.0 ps | sign-off, r40 |
+| `lac_pipe` router violations, DRC, LVS | none | 0, pass (53 of 264 windows), pass | sign-off, r40 |
+| `lac_pipe` static IR drop | 0.5% per rail | 0.43% VDD, 0.35% VSS | sign-off, r40 |
+| `lac_pipe` clock | slew 60 ps at TT, port registers within 44 ps of the mean | slew 27.8 ps; port skew 31.5 ps at SS; latency 295 ps at SS | sign-off, r40 |
+| `lac_pipe` slew | 320 ps | no pin over, worst 319 ps | sign-off, r40 |
+| `lac_pipe` power | none | 77.0 mW at TT (workload) | sign-off, r40 |
 | `orache_lac` placed WNS at SS | -45 ps | +3.5 ps | r39 |
 | `orache_lac` global route | no overflow | none | r39 |
 | `orache_lac` setup at SS, func | 0 | +12.6 ps | sign-off, r39 |
 | `orache_lac` hold at FF | 0 | +2.7 ps | sign-off, r39 |
 | `orache_lac` router markers, DRC, LVS | none | 0, pass (267 of 1,334 windows), pass | sign-off, r39 |
 | `orache_lac` clock | slew 60 ps at TT, port registers within 44 ps of the mean | slew 44.1 ps; port skew 33.8 ps at SS, 29.2 ps at TT, 28.7 ps at FF | sign-off, r39 |
-| flat timing, both levels, all four instances | no negative slack at SS or FF | setup +12.6 ps, hold +2.4 ps; every `lac_pipe` port positive in all four copies (least: `scan_out` of `u_pipe0`, +28.4 ps at SS; `req_config_data` of `u_pipe3`, +5.4 ps at FF) | `make flat-timing`, r39 |
+| flat timing, both levels, all four instances | no negative slack at SS or FF | setup at SS +12.6 ps, hold at FF +2.4 ps; every `lac_pipe` port positive in all four copies (least: `scan_out` of `u_pipe0`, +28.4 ps at SS; `req_config_data` of `u_pipe3`, +5.4 ps at FF); hold at SS not run before r40, whose top is not finished | `make flat-timing`, r39 |
+| final partition budgets against flat delays | each budget covers its worst copy | three short, listed in `signoff/pending`: `req_*` minimum by 61 ps (`u_pipe1`), `rst_n` maximum by 37 ps and `scan_out*` maximum by 92 ps (`u_pipe0`) | `make budget-report`, r39 |
 | `orache_lac` static IR drop | 2.5% per rail | 1.60% VSS, 1.88% VDD | sign-off, r39 |
 | static IR drop of both levels added | 3% per rail | 2.30% VDD, 1.95% VSS | `make check-targets`, r39 |
 | `orache_lac` hold cells | room in the utilization | 2,375 after the tree | r39 |
 | partition outline | about 2:1, 53% starting utilization | 211.68 x 105.84 um core (2:1), 43.8% (open); three arrangements at 53% overflowed their global route | r39; r14, r31 |
-| die area goals | 20,000 um2 partition, 120,000 um2 top | 23,557 um2 (213.84 x 110.16 um), 128,584 um2 (224.64 x 572.40 um), both open | sign-off, r39 |
+| die area goals | 20,000 um2 partition, 120,000 um2 top | 23,557 um2 (213.84 x 110.16 um), 128,584 um2 (224.64 x 572.40 um), both open | sign-off, r40 and r39 |
 | SLVT share | 28% per level | 2.8% in the partition (694 of 24,826 cells), 2.6% in the top (766 of 29,886) | `make check-targets`, r39 |
 | mutants caught | 85% | 28 of 30 at the top (93.3%, 2 set aside); at the partition 26 of 30 by its own bench (86.7%, which binds at a release, 2 more proved equivalent) and 27 of 30 with the partition bench (90%) | sign-off, r39 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off, r39 |
@@ -83,7 +86,7 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. The bench has twelve runs, one per case in `tests/cases/`, among them `config_order` (an entry write followed 4 to 12 cycles later by a template or counter write of the same pipe, whose outcomes must keep the pipe's order) and `reset` (which ends with a template write cut by a reset 1 to 24 cycles after its frame), and the scan-enable bench cuts template writes with a one-cycle `scan_en` pulse in the same way. It ends with a line `N passed, N failed`. On clean clones of bfc6fc8, ddd2faf and 912121f with an empty HOME it took about 13 minutes beside the layout runs of those sessions (8 passed, 0 failed).
 
-Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). In the release run r39 (record r39_release_build), `make scan-sim` passed all 48 chains, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization), `make flat-timing` passed at SS and FF, and the four-state reset check passed. `make views` built every hand-off view from r39's databases, `make check-views` passed all 13 items, with the partition's Liberty views within 1.3 ps of the routed partition on the port arcs checked, and `make check-views-fails` rejected all 16 bad views. The other bad-input checks were not run on r39, and were last run on earlier databases.
+Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), `make budget-report-fails` (12 bad inputs, among them a final budget short of a copy with no pending row, and 2 good ones), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). In the release run r39 (record r39_release_build), `make scan-sim` passed all 48 chains, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization), `make flat-timing` passed at SS and FF, and the four-state reset check passed. `make views` built every hand-off view from r39's databases, `make check-views` passed all 13 items, with the partition's Liberty views within 1.3 ps of the routed partition on the port arcs checked, and `make check-views-fails` rejected all 16 bad views. The other bad-input checks were not run on r39, and were last run on earlier databases.
 
 ## RTL freeze
 
@@ -92,6 +95,9 @@ The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs i
 ## Open items
 
 What is not met yet, and known weaknesses. Each miss of a sign-off check stands in `signoff/pending` with its figure.
+
+- The top of run r40, on the mended decoder, is not finished: its ECO, repair, sign-off, flat timing (with hold at SS for the first time) and the scan, target, view and reset checks have not run on it.
+- Three final partition budgets do not cover the flat delay of their worst copy (run r39): the `req_*` minimum of -35 ps by 61 ps in `u_pipe1`, the `rst_n` maximum of 590 ps by 37 ps and the `scan_out*` maximum of 465 ps by 92 ps in `u_pipe0`. Every flat slack through those ports is positive, so the four placements meet timing, but the partition's own sign-off does not cover them. Each stands in `signoff/pending` (`budget_*`), and `make budget-report` fails on any short budget without a row. Closing the partition against larger figures needs a new partition closure on margins of a few picoseconds, and a -125 ps request minimum crowded the partition's band in run r30.
 
 - Closed in run r38 after misses in r35 and r36: the partition's hold and slew, the top's clock slew and port skew, and the routing faults that routes among fixed wires leave. The ECO's route took back the hold that its repair left, and in r35 `func` missed by 14.2 ps at SS at `scan_in[4]` with 14 pins over 320 ps (worst 636 ps). A post-route repair stage (`flow/repair.tcl`) now swaps cells and splits nets on the routed wires, which costs the partition 5.7 ps of setup and leaves +1.4 ps of setup and +1.1 ps of hold, thin margins. In r35 the top's tree builder hung a template capture register on a trunk net (85.7 ps of clock slew at TT) and clocked `u_spine.config_data[9]` 46.6 ps before the mean at SS. The tree stage now moves every register on a trunk net to a leaf of its root, and the ECO delays the outer clock leaves on the extracted wires (62 stages on 25 leaves in r38). Routes among fixed kept wires left a short in the partition and an M3 corner-spacing fault in the top's spine in r36, neither reported by the router, which does not check a fixed wire. The repair stage therefore ends with a detailed route over every wire that fails on any marker. It found 38 markers in the partition (r37) and 117 at the top (r38, and again in r39) and removed them.
 - The ECO routes every signal net again on a fresh global route, with the clock wires kept fixed, and then swaps cells to SLVT on the new wires for slew and setup, with a hold guard. In run r35 setup fell from +0.1 ps estimated to -29.0 ps once routed, and the swap of 666 cells brought it to +10.2 ps. Routes among kept wires still stall in the partition (runs r18, r20, r24, and the second round of r33).
