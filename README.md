@@ -107,4 +107,5 @@ What is not met yet, and known weaknesses. Each miss of a sign-off check stands 
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
 - The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Three arrangements at 53% overflowed their global route: the register files in the west column and split between west and east (run r14, best 4,110 overflowed edges when rebuilt on aba3ba5), and the SRAM row between two bands (run r31, 11,551). The 84 um SRAMs and the ratio leave 19.68 um of band height for about 570 east-west nets. The top's die, 128,584 um2 against 120,000 um2 (runs r38 and r39), narrows only with the partition.
 - In the partition's r18 and r27 sign-offs, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. The partition's draws of runs r33, r35, r38 and r39 leave the same three and the same control mutant. A fourth, the reset value of `req_tunnel` with bit 1 inverted (`rtl/lac_lookup.sv` line 199), survives the partition's own bench, which is the top bench, because the spine reads `req_tunnel` only with `req_valid`. The partition bench checks that `req_tunnel` is 0 without `req_valid` and kills it, but `signoff run --release` counts only the own bench, so the partition's release score is 86.7% against 85%. Two mutants of the top's draws of r33, r35, r38 and r39 survive: the shifter's header-flag enable in `u_pipe0` (`emit & header_beat`, as above) and the response gate's enable of `u_pipe1` stuck at 1. The spine's response stages hold their last response or session entry between valid responses, and the response register loads both of those anyway, so no top port tells the second apart. The partition bench drives responses with `rsp_valid` low and checks that they are ignored, but that mutant was not in the partition's draw. Both are argued, not proven. An earlier top draw also left the context-lane load (`newest_valid && newest_sop`), for the same reason as the header-flag enable.
+- Found by reasoning and not tested, because no bench shifts a netlist: a shift leaves the decoder's deferred-copy flags, which have no reset, and its write register with shifted data, so in the first cycles after `scan_en` falls a template copy can take a write of shifted data, even with `rst_n` already low. Release 1.0 had the same hazard through its pending flags. That templates keep their contents through a shift therefore holds only for shift data that leaves those flags at 0.
 - The scan-enable bench cannot see the SRAM wrappers' own gating, because the spine drops commands while `scan_en` is high before they reach a wrapper.
