@@ -5,7 +5,7 @@ Orache-LAC is one L2TP access concentrator engine of the BNG ASIC. It is deliver
 
 This is release 1.0, at commit 1217c4e. Run r39 built it with ``make signoff`` from an empty build folder, and its databases are equal byte for byte to those of run r38, so the figures below that name r38 hold for the release too. Neither level is signed off, and both miss only what the pending list gives. The partition's full sign-off ends SIGNOFF OPEN on its die-area goal alone. The top's ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, and ``signoff run --release`` fails at both levels on those items. Flat timing of both levels together passes on this pair at SS and FF. Every open item is given under Known misses and estimates.
 
-The configuration decoder has changed since release 1.0, so that a pipe's commands take effect in the order of its frames and a template write cut by a reset or a shift leaves the four copies equal, and ``scan_en`` is timed in the shift mode. Run r40 rebuilt the partition on these commits. It ends SIGNOFF OPEN on its die-area goal alone, with setup +5.8 ps at SS and hold +0.5 ps at FF. The top of r40 was not finished, so the top's figures in these notes are those of release 1.0.
+The head of main differs from release 1.0 in the configuration decoder, which keeps a pipe's commands in the order of its frames and the four template copies equal through a reset or a shift, and in timing ``scan_en`` in the shift mode. Run r40 rebuilt the partition on it. It ends SIGNOFF OPEN on its die-area goal alone, with setup +5.8 ps at SS and hold +0.5 ps at FF. The top of r40 was not finished, so the top's figures in these notes are those of release 1.0.
 
 Floorplan
 ---------
@@ -140,7 +140,7 @@ The requests' flat hold delay came to -112 ps in ``u_pipe1`` (run r28), because 
 
 ``rst_n`` got a minimum of its own. In the sign-off of run r27 its hold missed by 6.2 ps at FF with the -35 ps minimum, while its setup had only 7.0 ps to spare at SS, and every delay that can be added inside the partition costs more at SS than it gains at FF. The -35 ps rule counts only the clock spread at the clock pin, but the top's reset register reaches each copy over a long wire and a port buffer. The minimum is therefore the flat hold delay of ``rst_n`` less 10 ps, 95 ps from the 105 ps of run r13 (156 ps in run r28). The maximum is the flat delay of 568 ps in ``u_pipe1`` (run r28) plus 20 ps, 590 ps. The partition of run r35 was built under these budgets, and its ``rst_n`` path passes hold in both modes, by 71.5 ps at FF.
 
-In scan shift every partition port has 40% of the 10 ns period, with a minimum of 0, except ``rst_n`` (95 ps, as in ``func``) and ``scan_en``. ``scan_en`` is timed in the shift mode with no constant on it, and its minimum of 0 left the partition's own reset register 0.5 ps short of hold at FF in run r40, on the direct path from the port buffer to its scan enable pin. The top's scan enable tree brings ``scan_en`` to every copy at least 246 ps after the copy's mean register clock at FF (run r40's top at its tree stage), so the partition's shift minimum for ``scan_en`` is 100 ps.
+In scan shift every partition port has 40% of the 10 ns period, with a minimum of 0, except ``rst_n`` (95 ps, as in ``func``) and ``scan_en``. ``scan_en`` is timed in the shift mode with no constant on it. The top's scan enable tree brings it to every copy at least 246 ps after the copy's mean register clock at FF (run r40's top at its tree stage), so the partition's shift minimum for ``scan_en`` is 100 ps, which also covers the direct path from its port buffer to the scan enable pin of the partition's reset register.
 
 Flat timing of run r38 reads both sign-offs' netlists and parasitics, with r38's partition in all four copies, at SS for setup and FF for hold. It passes, with a worst setup slack of +12.6 ps and a worst hold slack of +2.4 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports is below, in ps.
 
