@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flat_timing import BudgetError, budget_of, read_budgets, read_pending
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CORNERS = (("SS", "setup", "max"), ("FF", "hold", "min"))
+# Flat timing runs: folder, corner, check and path side
+RUNS = (("SS", "SS", "setup", "max"), ("SS_hold", "SS", "hold", "min"), ("FF", "FF", "hold", "min"))
 GROUPS = (
     ("tx*", ("tx*",)),
     ("req_*", ("req_*",)),
@@ -177,8 +178,8 @@ def gather(corner_data, budgets, first, limits):
     period, hold_uncertainty, setup_uncertainty, _ = limits
     rows = {}
     unbudgeted = set()
-    for corner, check, side in CORNERS:
-        data = corner_data[corner]
+    for folder, corner, check, side in RUNS:
+        data = corner_data[folder]
         for (instance, port), (direction, slack) in data["slacks"].items():
             final_bounds = budget_of(budgets, port, direction)
             first_bounds = budget_of(first, port, direction)
@@ -192,8 +193,8 @@ def gather(corner_data, budgets, first, limits):
             if delay is not None:
                 margin = bound - delay if side == "max" else delay - bound
             bus = bus_of(port)
-            key = (corner, instance, bus)
-            row = rows.setdefault(key, {"corner": corner, "check": check, "side": side, "instance": instance,
+            key = (folder, instance, bus)
+            row = rows.setdefault(key, {"run": folder, "corner": corner, "check": check, "side": side, "instance": instance,
                                         "bus": bus, "group": group_of(bus), "direction": direction, "bits": 0,
                                         "first": set(), "final": set(), "slack": None, "delay": None,
                                         "margin": None})
@@ -229,8 +230,8 @@ def summarize(rows, instances):
     slack_rows = []
     margin_rows = []
     for group in groups:
-        for corner, check, side in CORNERS:
-            members = [row for row in rows.values() if row["group"] == group and row["corner"] == corner]
+        for folder, corner, check, side in RUNS:
+            members = [row for row in rows.values() if row["group"] == group and row["run"] == folder]
             if not members:
                 continue
             buses = sorted({row["bus"] for row in members})
@@ -297,7 +298,7 @@ def write_document(path, args, slack_rows, margin_rows, corner_data, instances, 
         "",
         "The partition ``lac_pipe`` is built once, closed alone against one set of port budgets, and placed four times. "
         f"Flat timing of both levels then shows what each budget is worth in each placement. The tables below come from run {run}, "
-        "with extracted parasitics and 5% OCV, setup at SS and hold at FF. "
+        "with extracted parasitics and 5% OCV, setup at SS and hold at SS and FF. "
         f"The first budgets are those of commit {args.first_commit}, under which run {args.first_run} closed the partition, "
         f"and the final budgets are those that the partition's sign-off configuration holds now (run {args.final_run}).",
         "",
@@ -344,8 +345,12 @@ def write_document(path, args, slack_rows, margin_rows, corner_data, instances, 
     ]
     header = ["level", "corner", "registers", "mean arrival", "clock pin, early", "clock pin, late"]
     body = []
-    for corner, _, _ in CORNERS:
-        clocks = corner_data[corner]["clocks"]
+    shown = set()
+    for folder, corner, _, _ in RUNS:
+        if corner in shown:
+            continue
+        shown.add(corner)
+        clocks = corner_data[folder]["clocks"]
         for level in [TOP] + instances:
             clock = clocks[level]
             body.append([literal(level), corner, clock["registers"], f"{clock['mean']:.3f}",
@@ -356,7 +361,7 @@ def write_document(path, args, slack_rows, margin_rows, corner_data, instances, 
     if misses:
         lines += ["These ports have negative flat slack in at least one copy, so the flat timing of run "
                   f"{run} does not pass:", ""]
-        lines += [f"- {literal(bus)} in {literal(instance)} at {corner}, {slack:.3f} ns" for bus, instance, corner, slack in misses]
+        lines += [f"- {literal(bus)} in {literal(instance)}, {check}, {slack:.3f} ns" for bus, instance, check, slack in misses]
     else:
         lines.append(f"Every port has a flat slack of zero or more in all four copies in run {run}.")
     lines.append("")
@@ -370,7 +375,7 @@ def write_table(path, rows, instances):
     order = [name for name, _ in GROUPS]
     with open(path, "w") as handle:
         handle.write("\t".join(header) + "\n")
-        for row in sorted(rows.values(), key=lambda row: (row["corner"] != "SS", order.index(row["group"]) if row["group"] in order else len(order),
+        for row in sorted(rows.values(), key=lambda row: ([run[0] for run in RUNS].index(row["run"]), order.index(row["group"]) if row["group"] in order else len(order),
                                                            row["bus"], instances.index(row["instance"]))):
             first = (min(bound[0] for bound in row["first"]), max(bound[1] for bound in row["first"]))
             final = (min(bound[0] for bound in row["final"]), max(bound[1] for bound in row["final"]))
@@ -384,7 +389,7 @@ def write_table(path, rows, instances):
 
 def main():
     parser = argparse.ArgumentParser(description="Report each lac_pipe port budget against its flat slack in every copy")
-    parser.add_argument("--flat", default="build/flat", help="flat timing folder with SS and FF results")
+    parser.add_argument("--flat", default="build/flat", help="flat timing folder with the SS, SS_hold and FF results")
     parser.add_argument("--run", required=True, help="run that made the flat results")
     parser.add_argument("--budgets", default="signoff/lac_pipe.toml", help="partition configuration with the final budgets")
     parser.add_argument("--first-commit", default="8e9b15c", help="commit whose signoff/lac_pipe.toml holds the first budgets")
@@ -406,13 +411,13 @@ def main():
         limits = read_limits(args.budgets, "func")
         print(f"budget_report: period {limits[0]:.4f} ns, uncertainty {limits[2]:.3f} ns setup and {limits[1]:.3f} ns hold from {limits[3]}", flush=True)
         corner_data = {}
-        for corner, check, _ in CORNERS:
-            corner_data[corner] = read_corner(args.flat, corner)
-            print(f"budget_report: {corner} {check}, {len(corner_data[corner]['slacks'])} port bits in "
-                  f"{' '.join(corner_data[corner]['instances'])} from {os.path.join(args.flat, corner)}", flush=True)
+        for folder, corner, check, _ in RUNS:
+            corner_data[folder] = read_corner(args.flat, folder)
+            print(f"budget_report: {check} at {corner}, {len(corner_data[folder]['slacks'])} port bits in "
+                  f"{' '.join(corner_data[folder]['instances'])} from {os.path.join(args.flat, folder)}", flush=True)
         instances = corner_data["SS"]["instances"]
-        if corner_data["FF"]["instances"] != instances:
-            raise InputError("the SS and FF results hold different partition copies")
+        if any(corner_data[folder]["instances"] != instances for folder, _, _, _ in RUNS):
+            raise InputError("the flat timing runs hold different partition copies")
         rows = gather(corner_data, budgets, first, limits)
     except (InputError, BudgetError) as error:
         print(f"budget_report FAIL: {error}", flush=True)
@@ -420,8 +425,8 @@ def main():
 
     # Write the tables
     slack_rows, margin_rows = summarize(rows, instances)
-    misses = sorted({(row["bus"], row["instance"], row["corner"], row["slack"]) for row in rows.values()
-                     if row["slack"] is not None and row["slack"] < 0}, key=lambda miss: (miss[2] != "SS", miss[0], miss[1]))
+    misses = sorted({(row["bus"], row["instance"], f"{row['check']} at {row['corner']}", row["slack"]) for row in rows.values()
+                     if row["slack"] is not None and row["slack"] < 0}, key=lambda miss: (miss[2] != "setup at SS", miss[0], miss[1]))
     same_budgets = all(row["first"] == row["final"] for row in rows.values())
     table_path = os.path.join(args.build, "budget_report.tsv")
     write_table(table_path, rows, instances)
@@ -459,7 +464,7 @@ def main():
         failures.append(f"{args.pending} lists {key}, but that budget covers every copy; remove the row")
 
     if misses:
-        listed = ", ".join(f"{instance}/{bus} {slack:.3f} ns at {corner}" for bus, instance, corner, slack in misses)
+        listed = ", ".join(f"{instance}/{bus} {slack:.3f} ns, {check}" for bus, instance, check, slack in misses)
         failures.insert(0, f"negative flat slack on {listed}")
     for item in opened:
         print(f"budget_report: open: {item}")

@@ -15,8 +15,9 @@ HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)))
 FIRST_FILE = ["--first-budgets", "{case}/first_budgets.toml"]
 CASES = [
     ("inputs that pass", "base", FIRST_FILE, 0, "budget_report PASS"),
-    ("hold miss on one copy", "negative_slack", FIRST_FILE, 1, "negative flat slack on u_pipe1/rsp_sequence -0.020 ns at FF"),
+    ("hold miss on one copy", "negative_slack", FIRST_FILE, 1, "negative flat slack on u_pipe1/rsp_sequence -0.020 ns, hold at FF"),
     ("boundary file missing", "missing_boundary", FIRST_FILE, 2, "missing {case}/FF/boundary.tsv"),
+    ("hold at SS not run", "missing_ss_hold", FIRST_FILE, 2, "missing {case}/SS_hold/ports.tsv"),
     ("port line cut short", "unparsed_ports", FIRST_FILE, 2, "line 2 has 3 fields, not 4"),
     ("slack not a number", "unparsed_slack", FIRST_FILE, 2, "'n/a' is not a number"),
     ("port bit without boundary timing", "mismatched_bits", FIRST_FILE, 2, "ports.tsv and boundary.tsv list different port bits"),
