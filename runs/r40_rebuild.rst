@@ -96,7 +96,7 @@ While the partition was routed, the top was taken to its global route in a separ
 The top build
 -------------
 
-The top of r40 placed at +13.9 ps at SS (83% utilization with the partitions), its tree stage added 3,595 hold cells (2,375 in r39), and its global route had no overflow, with setup +2.0 ps and hold +3.6 ps after the stage's repair. On its tree-stage database in the shift mode at FF every path from ``scan_en`` holds by 111 ps or more. The top's detailed route was running when this record was written, and the ECO, the repair, the top's sign-off, flat timing and the project's scan, target, view and reset checks of r40 had not run.
+The top of r40 placed at +13.9 ps at SS (83% utilization with the partitions), its tree stage added 3,595 hold cells (2,375 in r39), and its global route had no overflow, with setup +2.0 ps and hold +3.6 ps after the stage's repair. On its tree-stage database in the shift mode at FF every path from ``scan_en`` holds by 111 ps or more. The top's detailed route ended with 0 violations after 67 minutes (10,653 after its first pass, about 12 minutes a pass at first, against 50 minutes for the whole stage in r39). The ECO was running when this record was written, and the repair, the top's sign-off, flat timing and the project's scan, target, view and reset checks of r40 had not run. The top's stage inputs are the same at every later commit of this session.
 
 Not run
 -------

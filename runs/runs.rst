@@ -509,11 +509,11 @@ Every run that decided something has a record beside this table. Slacks are at t
    * - r40 top
      - ``orache_lac``
      - 0786115, on r40's partition
-     - global route; detailed route running at the time of the record
+     - detailed route; ECO running at the time of the record
      - +13.9 (placement), +2.0 (global route)
      - 0.00
      - +3.6 ps at FF (global route); 3,595 hold cells after the tree
      - none (global route)
-     - not run
+     - 0 violations after the detailed route
      - 128,584 um2 die; 83% placed utilization with the partitions
 

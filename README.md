@@ -4,7 +4,7 @@ Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE 
 
 Release 1.0 is declared at commit 1217c4e and is not signed off. Run r39 rebuilt both levels from that commit with `make signoff`, in a fresh clone with an empty build folder, and ran `signoff run --release` at each level; its databases are equal byte for byte to those of run r38. The partition `lac_pipe` ends SIGNOFF OPEN on its die-area goal alone, with its 28 other checks passing, setup by +1.4 ps at SS and hold by +1.1 ps at FF. The top `orache_lac` ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, with its 28 other checks passing: setup +12.6 ps, hold +2.7 ps, port skew 33.8 ps, clock slew 44.1 ps, routing, DRC on its sampled windows, LVS and IR drop (1.88%). `signoff run --release` fails at both levels on those items alone, because a release admits no open item. Flat timing of both levels passes at SS and FF, and the scan simulation, the target check (with the partition's starting utilization open) and the reset check pass. The misses that stop the sign-off are the die areas of both levels and the partition's starting utilization, each missed after three outlines of the partition (runs r14 and r31), and they are listed under Open items.
 
-The head of main differs from release 1.0 in the configuration decoder, whose template and counter writes now keep a pipe's commands in the order of its frames and whose template writes leave the four copies equal whatever a reset or a shift does, and in timing `scan_en` in the shift mode. Run r40 rebuilds both levels on it. Its partition ends SIGNOFF OPEN on its die-area goal alone, with 28 checks passing, setup +5.8 ps at SS and hold +0.5 ps at FF. Its top had reached detailed routing when this was written, so the top's rows below, flat timing and the project's checks are still those of release 1.0 (run r39), which has the old decoder, and the top of r40 is not signed off.
+The head of main differs from release 1.0 in the configuration decoder, whose template and counter writes now keep a pipe's commands in the order of its frames and whose template writes leave the four copies equal whatever a reset or a shift does, and in timing `scan_en` in the shift mode. Run r40 rebuilds both levels on it. Its partition ends SIGNOFF OPEN on its die-area goal alone, with 28 checks passing, setup +5.8 ps at SS and hold +0.5 ps at FF. Its top had finished its detailed route and was in its ECO when this was written, so the top's rows below, flat timing and the project's checks are still those of release 1.0 (run r39), which has the old decoder, and the top of r40 is not signed off.
 
 <img src="runs/r39_orache_lac_final.png" width="260" alt="orache_lac as routed in run r39: four partitions stacked north to south around the spine, each with its session SRAM row, parser, delay line, header builder and byte shifter coloured by unit, and the spine's four template macros in one row between them">
 
