@@ -19,3 +19,8 @@ set hold_patch_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_
 # 30 ps of the registers' mean, which leaves 14 ps of the 44 ps port skew limit to the route
 set outer_leaves clkbuf_outer_*_leaf_*
 set outer_leaf_window 30.0
+
+# Route every signal net again around the kept clock wires, as the partition does. The route
+# of the changed nets among kept signal wires stopped in run r40 on a queue flop's scan input
+# without access point (DRT-1231 on u_spine.u_config.g_slot[1].data[247]/SI).
+set eco_route signals
