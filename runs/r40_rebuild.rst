@@ -96,7 +96,14 @@ While the partition was routed, the top was taken to its global route in a separ
 The top build
 -------------
 
-The top of r40 placed at +13.9 ps at SS (83% utilization with the partitions), its tree stage added 3,595 hold cells (2,375 in r39), and its global route had no overflow, with setup +2.0 ps and hold +3.6 ps after the stage's repair. On its tree-stage database in the shift mode at FF every path from ``scan_en`` holds by 111 ps or more. The top's detailed route ended with 0 violations after 67 minutes (10,653 after its first pass, about 12 minutes a pass at first, against 50 minutes for the whole stage in r39). The ECO was running when this record was written, and the repair, the top's sign-off, flat timing and the project's scan, target, view and reset checks of r40 had not run. The top's stage inputs are the same at every later commit of this session.
+The top of r40 placed at +13.9 ps at SS (83% utilization with the partitions), its tree stage added 3,595 hold cells (2,375 in r39), and its global route had no overflow, with setup +2.0 ps and hold +3.6 ps after the stage's repair. On its tree-stage database in the shift mode at FF every path from ``scan_en`` holds by 111 ps or more. The top's detailed route ended with 0 violations after 67 minutes (10,653 after its first pass, about 12 minutes a pass at first, against 50 minutes for the whole stage in r39). Its first ECO, at 0786115, repaired the routed top to an estimated +10.8 ps of setup and +10.0 ps of hold (429 SLVT cells of 35,490, 1.2%) and then routed the 16,301 changed nets among 23,860 kept wires, as every earlier top ECO did. That route stopped in its third pass:
+
+::
+
+   [ERROR DRT-1231] Pin u_spine.u_config.g_slot\[1\].data\[247\]$_DFF_P_/SI does not have access point
+   eco: detailed route failed (DRT-1231)
+
+The pin is the scan input of a decoder queue flop, one of the registers that the mend added, and a kept wire of a net that the repairs did not touch covers its access. The partition's ECO met the same error in runs r18 and r20 and has routed every signal net around its kept clock wires since run r21. Commit 0f1f7f0 gives the top that route too, and the ECO was running again on it when this record was written. The repair, the top's sign-off, flat timing and the project's scan, target, view and reset checks of r40 had not run.
 
 Not run
 -------

@@ -509,7 +509,7 @@ Every run that decided something has a record beside this table. Slacks are at t
    * - r40 top
      - ``orache_lac``
      - 0786115, on r40's partition
-     - detailed route; ECO running at the time of the record
+     - detailed route; the first ECO stopped on DRT-1231 at a queue flop's scan input, the second (0f1f7f0, every signal net routed) was running at the time of the record
      - +13.9 (placement), +2.0 (global route)
      - 0.00
      - +3.6 ps at FF (global route); 3,595 hold cells after the tree

@@ -4,7 +4,7 @@ Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE 
 
 Release 1.0 is declared at commit 1217c4e and is not signed off. Run r39 rebuilt both levels from that commit with `make signoff`, in a fresh clone with an empty build folder, and ran `signoff run --release` at each level; its databases are equal byte for byte to those of run r38. The partition `lac_pipe` ends SIGNOFF OPEN on its die-area goal alone, with its 28 other checks passing, setup by +1.4 ps at SS and hold by +1.1 ps at FF. The top `orache_lac` ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, with its 28 other checks passing: setup +12.6 ps, hold +2.7 ps, port skew 33.8 ps, clock slew 44.1 ps, routing, DRC on its sampled windows, LVS and IR drop (1.88%). `signoff run --release` fails at both levels on those items alone, because a release admits no open item. Flat timing of both levels passes at SS and FF, and the scan simulation, the target check (with the partition's starting utilization open) and the reset check pass. The misses that stop the sign-off are the die areas of both levels and the partition's starting utilization, each missed after three outlines of the partition (runs r14 and r31), and they are listed under Open items.
 
-The head of main differs from release 1.0 in the configuration decoder, whose template and counter writes now keep a pipe's commands in the order of its frames and whose template writes leave the four copies equal whatever a reset or a shift does, and in timing `scan_en` in the shift mode. Run r40 rebuilds both levels on it. Its partition ends SIGNOFF OPEN on its die-area goal alone, with 28 checks passing, setup +5.8 ps at SS and hold +0.5 ps at FF. Its top had finished its detailed route and was in its ECO when this was written, so the top's rows below, flat timing and the project's checks are still those of release 1.0 (run r39), which has the old decoder, and the top of r40 is not signed off.
+The head of main differs from release 1.0 in the configuration decoder, whose template and counter writes now keep a pipe's commands in the order of its frames and whose template writes leave the four copies equal whatever a reset or a shift does, and in timing `scan_en` in the shift mode. Run r40 rebuilds both levels on it. Its partition ends SIGNOFF OPEN on its die-area goal alone, with 28 checks passing, setup +5.8 ps at SS and hold +0.5 ps at FF. Its top had finished its detailed route, and its ECO, which now routes every signal net again after the first one stopped on a pin without access point, was running when this was written, so the top's rows below, flat timing and the project's checks are still those of release 1.0 (run r39), which has the old decoder, and the top of r40 is not signed off.
 
 <img src="runs/r39_orache_lac_final.png" width="260" alt="orache_lac as routed in run r39: four partitions stacked north to south around the spine, each with its session SRAM row, parser, delay line, header builder and byte shifter coloured by unit, and the spine's four template macros in one row between them">
 
@@ -96,7 +96,7 @@ The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs i
 
 What is not met yet, and known weaknesses. Each miss of a sign-off check stands in `signoff/pending` with its figure.
 
-- The top of run r40, on the mended decoder, is not finished: its ECO, repair, sign-off, flat timing (with hold at SS for the first time) and the scan, target, view and reset checks have not run on it.
+- The top of run r40, on the mended decoder, is not finished: its first ECO stopped on a pin without access point (DRT-1231) at a decoder queue flop, the second routes every signal net around the kept clock wires, and the repair, sign-off, flat timing (with hold at SS for the first time) and the scan, target, view and reset checks have not run on it.
 - Three final partition budgets do not cover the flat delay of their worst copy (run r39): the `req_*` minimum of -35 ps by 61 ps in `u_pipe1`, the `rst_n` maximum of 590 ps by 37 ps and the `scan_out*` maximum of 465 ps by 92 ps in `u_pipe0`. Every flat slack through those ports is positive, so the four placements meet timing, but the partition's own sign-off does not cover them. Each stands in `signoff/pending` (`budget_*`), and `make budget-report` fails on any short budget without a row. Closing the partition against larger figures needs a new partition closure on margins of a few picoseconds, and a -125 ps request minimum crowded the partition's band in run r30.
 
 - Closed in run r38 after misses in r35 and r36: the partition's hold and slew, the top's clock slew and port skew, and the routing faults that routes among fixed wires leave. The ECO's route took back the hold that its repair left, and in r35 `func` missed by 14.2 ps at SS at `scan_in[4]` with 14 pins over 320 ps (worst 636 ps). A post-route repair stage (`flow/repair.tcl`) now swaps cells and splits nets on the routed wires, which costs the partition 5.7 ps of setup and leaves +1.4 ps of setup and +1.1 ps of hold, thin margins. In r35 the top's tree builder hung a template capture register on a trunk net (85.7 ps of clock slew at TT) and clocked `u_spine.config_data[9]` 46.6 ps before the mean at SS. The tree stage now moves every register on a trunk net to a leaf of its root, and the ECO delays the outer clock leaves on the extracted wires (62 stages on 25 leaves in r38). Routes among fixed kept wires left a short in the partition and an M3 corner-spacing fault in the top's spine in r36, neither reported by the router, which does not check a fixed wire. The repair stage therefore ends with a detailed route over every wire that fails on any marker. It found 38 markers in the partition (r37) and 117 at the top (r38, and again in r39) and removed them.
