@@ -12,8 +12,10 @@ import time
 import tomllib
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-# Each run: its corner, the path side that it times and the check that it makes
-RUNS = {"SS": ("SS", "max", "setup"), "SS_hold": ("SS", "min", "hold"), "FF": ("FF", "min", "hold")}
+# Each run: its corner, the path side that it times, the check that it makes and the mode
+RUNS = {"SS": ("SS", "max", "setup", "func"), "SS_hold": ("SS", "min", "hold", "func"),
+        "FF": ("FF", "min", "hold", "func"), "SS_shift": ("SS", "max", "setup", "shift"),
+        "FF_shift": ("FF", "min", "hold", "shift")}
 GROUPS = ("rx_*", "tx_*", "req_*", "rsp_*", "rst_n", "scan_*")
 
 
@@ -71,13 +73,13 @@ def budget_of(budgets, port, direction):
 
 
 def run_corner(name, args):
-    corner, side, _ = RUNS[name]
+    corner, side, _, mode = RUNS[name]
     out = os.path.join(args.build, name)
     os.makedirs(out, exist_ok=True)
-    for name in ("ports.tsv", "boundary.tsv", "clocks.tsv", "summary.tsv", "port_slack.txt"):
-        if os.path.exists(os.path.join(out, name)):
-            os.remove(os.path.join(out, name))
-    environment = dict(os.environ, CORNER=corner, SIDE=side, PIPE_OUT=args.pipe, TOP_OUT=args.top, FLAT_OUT=out)
+    for stale in ("ports.tsv", "boundary.tsv", "clocks.tsv", "summary.tsv", "port_slack.txt"):
+        if os.path.exists(os.path.join(out, stale)):
+            os.remove(os.path.join(out, stale))
+    environment = dict(os.environ, CORNER=corner, SIDE=side, MODE=mode, PIPE_OUT=args.pipe, TOP_OUT=args.top, FLAT_OUT=out)
     environment.setdefault("LIB_CACHE", "build/asap7_lib")
     command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", "scripts/flat_timing.tcl"]
     log = os.path.join(out, "flat_timing.log")
@@ -135,7 +137,7 @@ def bound_text(values):
 
 
 def port_table(name, ports, summary, budgets, source, seconds):
-    corner, _, check = RUNS[name]
+    corner, _, check, mode = RUNS[name]
     pipes = list(dict.fromkeys(pipe for pipe, _, _, _ in ports))
 
     # Gather each bus
@@ -175,8 +177,8 @@ def port_table(name, ports, summary, budgets, source, seconds):
                     + [slack_text(entry["slack"].get(pipe)) for pipe in pipes])
 
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    lines = [f"Flat {check} slack at {corner} through each lac_pipe port, worst bit, in ns",
-             f"Budgets are the input_ns or output_ns bounds of {source} in mode func.",
+    lines = [f"Flat {check} slack at {corner} in mode {mode} through each lac_pipe port, worst bit, in ns",
+             f"Budgets are the input_ns or output_ns bounds of {source} in mode {mode}.",
              "A dash marks a port without a timed path (constant, unused or clock).",
              ""]
     for row in [header] + rows:
@@ -189,7 +191,7 @@ def port_table(name, ports, summary, budgets, source, seconds):
         inputs = slack_text(summary.get(f"{pipe} input"))
         outputs = slack_text(summary.get(f"{pipe} output"))
         lines.append(f"worst {check} slack through {pipe}: inputs {inputs} ns, outputs {outputs} ns")
-    lines.append(f"run time of {check} at {corner}: {seconds:.0f} s")
+    lines.append(f"run time of {check} at {corner} in mode {mode}: {seconds:.0f} s")
     return "\n".join(lines) + "\n", unparsed
 
 
@@ -211,41 +213,43 @@ def main():
     parser.add_argument("--build", default="build/flat", help="folder for logs, reports and tables")
     parser.add_argument("--budgets", default="signoff/lac_pipe.toml", help="partition configuration with the port budgets")
     parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=list(RUNS),
-                        help="setup at SS, hold at SS and hold at FF by default")
+                        help="every run by default: setup at SS, hold at SS and FF in func, setup at SS and hold at FF in shift")
     parser.add_argument("--threads", type=int, default=4, help="threads of each run")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds before a run counts as failed")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     os.chdir(ROOT)
 
-    # Read budgets before any timing
-    try:
-        budgets = read_budgets(args.budgets, "func")
-    except BudgetError as error:
-        print(f"flat_timing FAIL: {error}")
-        sys.exit(1)
-    print(f"flat_timing: {len(budgets)} port budgets for mode func from {args.budgets}", flush=True)
+    # Read budgets of every mode before any timing
+    budgets = {}
+    for mode in sorted(set(RUNS[name][3] for name in args.runs)):
+        try:
+            budgets[mode] = read_budgets(args.budgets, mode)
+        except BudgetError as error:
+            print(f"flat_timing FAIL: {error}")
+            sys.exit(1)
+        print(f"flat_timing: {len(budgets[mode])} port budgets for mode {mode} from {args.budgets}", flush=True)
 
     # Make the runs in turn
     failures = []
     opened = []
     pending = read_pending(args.pending)
     for name in args.runs:
-        corner, _, check = RUNS[name]
+        corner, _, check, mode = RUNS[name]
         try:
             out, seconds = run_corner(name, args)
             ports, summary = read_results(out)
         except (RuntimeError, OSError, ValueError) as error:
             print(f"flat_timing: {error}", flush=True)
-            failures.append(f"{check} at {corner} did not finish")
+            failures.append(f"{check} at {corner} in mode {mode} did not finish")
             continue
 
         # Write and print the table
-        table, unparsed = port_table(name, ports, summary, budgets, args.budgets, seconds)
+        table, unparsed = port_table(name, ports, summary, budgets[mode], args.budgets, seconds)
         table_file = os.path.join(out, "port_slack.txt")
         with open(table_file, "w") as handle:
             handle.write(table)
-        print(f"flat_timing: {check} at {corner} finished in {seconds:.0f} s, table {table_file}\n", flush=True)
+        print(f"flat_timing: {check} at {corner} in mode {mode} finished in {seconds:.0f} s, table {table_file}\n", flush=True)
         print(table, flush=True)
         if unparsed:
             failures.append(f"{len(unparsed)} port bits have no budget in {args.budgets}: {', '.join(sorted(unparsed)[:8])}")
@@ -253,11 +257,11 @@ def main():
         # Leave a pending miss open
         worst = summary["design"]
         if worst is not None and worst < 0:
-            key = f"flat_timing_{corner}_{check}"
+            key = f"flat_timing_{corner}_{check}" + ("" if mode == "func" else f"_{mode}")
             if key in pending:
                 opened.append(f"{key} {worst:.3f} ns ({pending[key]})")
             else:
-                failures.append(f"{check} slack {worst:.3f} ns at {corner}")
+                failures.append(f"{check} slack {worst:.3f} ns at {corner} in mode {mode}")
 
     for item in opened:
         print(f"flat_timing: open: {item}")

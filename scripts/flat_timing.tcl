@@ -4,8 +4,13 @@ set corner $::env(CORNER)
 set pipe_out $::env(PIPE_OUT)
 set top_out $::env(TOP_OUT)
 set out $::env(FLAT_OUT)
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+  error "MODE is $mode, not func or shift"
+}
+set sdc constraints/orache_lac_$mode.sdc
 file mkdir $out
-puts "flat_timing: corner $corner, partition from $pipe_out, top from $top_out"
+puts "flat_timing: corner $corner, mode $mode, partition from $pipe_out, top from $top_out"
 
 # Take Vt flavours and macros of both levels, with SLVT from the ECOs
 source flow/lac_pipe/setup.tcl
@@ -22,7 +27,7 @@ set netlists [list $pipe_out/layout/final.v $top_out/layout/final.v]
 set pipe_spef $pipe_out/parasitics/$corner.spef
 set top_spef $top_out/parasitics/$corner.spef
 set missing {}
-foreach path [concat $libs $netlists $pipe_spef $top_spef constraints/orache_lac_func.sdc] {
+foreach path [concat $libs $netlists $pipe_spef $top_spef $sdc] {
   if {![file readable $path]} {
     lappend missing $path
   }
@@ -105,8 +110,8 @@ read_parasitics
 
 # Read the top constraints as sign-off does
 set ::clock_tree_built 1
-puts "flat_timing: reading constraints/orache_lac_func.sdc"
-read_sdc constraints/orache_lac_func.sdc
+puts "flat_timing: reading $sdc"
+read_sdc $sdc
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} {
     set_propagated_clock $clock

@@ -77,7 +77,7 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 | `make signoff-pipe`, `make signoff-top` | the full sign-off of one level |
 | `make scan-sim` | the scan shift simulation through all 48 chains (`PIPE_DB`, `TOP_DB`) |
 | `make check-targets` | the targets that `signoff` does not measure: outline, utilization, channels, routing layers, SLVT share, IR drop of both levels added, latency and round trip |
-| `make flat-timing` | flat timing of the top with each partition's netlist and parasitics: setup at SS, hold at SS and hold at FF, with each port's budget against its slack in every instance |
+| `make flat-timing` | flat timing of the top with each partition's netlist and parasitics: setup at SS, hold at SS and hold at FF in `func`, and setup at SS and hold at FF in `shift`, with each port's budget against its slack in every instance |
 | `make views`, `make check-views` | the hand-off views of both levels under `build/views/`, and their check against the routed partition |
 | `make pictures` | layout pictures of both routed levels under `build/pictures/` |
 | `make signoff` | both levels to GDS, both full sign-offs, the scan simulation, the target check, flat timing and the four-state reset check, from a clean checkout (`scripts/signoff_all.sh`); the views and pictures are built by their own targets |
