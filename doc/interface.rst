@@ -331,7 +331,7 @@ A command is dropped, with no effect, when its opcode is not one of these, when 
 Configuration timing
 --------------------
 
-Each pipe can hold one command in the spine, and the spine carries out the held commands in turn, one every two cycles. A command arriving while its pipe's previous command is still held is dropped. A command is held from cycle 7 of its configuration frame and carried out within eight cycles, so configuration frames whose first beats are 12 or more cycles apart on each pipe are never dropped.
+Each pipe can hold one command in the spine, and the spine carries out the held commands in turn, one every two cycles. A command arriving while its pipe's previous command is still held is dropped. A command is held from cycle 7 of its configuration frame and taken from its holding register within eight cycles, so configuration frames whose first beats are 12 or more cycles apart on each pipe are never dropped.
 
 A command takes effect at a single point in the order of first ingress beats, which is the same for all four pipes. The point lies between two cycles, so frames whose first beats arrive in the same cycle all see the change or all miss it. A frame whose first beat arrives before the configuration frame's first beat never sees the change. Every frame whose first beat arrives 24 cycles or more after the configuration frame's first beat sees it, whether or not other commands are held. For frames in between the point is free, and each such frame sees either the old or the new value in full.
 
@@ -362,12 +362,12 @@ Reset
 
 In the first three cycles in which ``rst_n`` is low, egress goes on as scheduled. Every output is undefined before the first reset.
 
-A reset clears every session entry to invalid (it walks the 256 sets while ``rst_n`` is low, which sets the minimum length), sets every Ns counter to 0, empties the held configuration commands and discards every frame in flight. A frame whose egress had begun is cut without ``tx_eop``. Templates keep their contents, which are unknown after power-up, so write a tunnel's template before any session names it. A reset in mid-traffic is allowed in any cycle. A command whose configuration frame starts 24 cycles or more before ``rst_n`` falls has taken effect. Beats that arrive before cycle R + 2 are ignored, and a frame may start in exactly cycle R + 2. A frame whose first beat came before cycle R + 2 is not accepted at all, so its beats from cycle R + 2 on belong to no frame and nothing leaves for them.
+A reset clears every session entry to invalid (it walks the 256 sets while ``rst_n`` is low, which sets the minimum length), sets every Ns counter to 0, empties the held configuration commands and discards every frame in flight. A frame whose egress had begun is cut without ``tx_eop``. Templates keep their contents, which are unknown after power-up, so write a tunnel's template before any session names it. A reset in mid-traffic is allowed in any cycle. A command whose configuration frame starts 24 cycles or more before ``rst_n`` falls has taken effect. A later one either takes effect or is lost, and a template write then changes all four copies or none. Beats that arrive before cycle R + 2 are ignored, and a frame may start in exactly cycle R + 2. A frame whose first beat came before cycle R + 2 is not accepted at all, so its beats from cycle R + 2 on belong to no frame and nothing leaves for them.
 
 Scan enable
 -----------
 
-``scan_en`` is low in functional operation. It changes only while ``clk`` runs at the shift period of 10 ns, and then within the first 4 ns after a rising edge of ``clk``, counted as the Orache-LAC integration notes count the delays of every input in scan shift. While it is high, no SRAM is read or written, because every macro's chip enable and write enable are gated with it, so a scan shift never changes a table. A command whose configuration frame starts 24 cycles or more before ``scan_en`` rises has taken effect. Configuration commands held or arriving while ``scan_en`` is high are lost, and frames in flight leave with undefined contents. In the netlist every register shifts while ``scan_en`` is high, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes. Templates keep their contents through the shift and the reset.
+``scan_en`` is low in functional operation. It changes only while ``clk`` runs at the shift period of 10 ns, and then within the first 4 ns after a rising edge of ``clk``, counted as the Orache-LAC integration notes count the delays of every input in scan shift. While it is high, no SRAM is read or written, because every macro's chip enable and write enable are gated with it, so a scan shift never changes a table. A command whose configuration frame starts 24 cycles or more before ``scan_en`` rises has taken effect. A later one either takes effect or is lost, in all four template copies alike. Configuration commands held or arriving while ``scan_en`` is high are lost, and frames in flight leave with undefined contents. In the netlist every register shifts while ``scan_en`` is high, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes. Templates keep their contents through the shift and the reset.
 
 Pipe partition ports
 --------------------

@@ -13,8 +13,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flat_timing import BudgetError, budget_of, read_budgets, read_pending
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-# Flat timing runs: folder, corner, check and path side
-RUNS = (("SS", "SS", "setup", "max"), ("SS_hold", "SS", "hold", "min"), ("FF", "FF", "hold", "min"))
+# Flat timing runs: folder, corner, check, path side and mode
+RUNS = (("SS", "SS", "setup", "max", "func"), ("SS_hold", "SS", "hold", "min", "func"), ("FF", "FF", "hold", "min", "func"),
+        ("SS_shift", "SS", "setup", "max", "shift"), ("SS_shift_hold", "SS", "hold", "min", "shift"),
+        ("FF_shift", "FF", "hold", "min", "shift"))
+MODES = ("func", "shift")
 GROUPS = (
     ("tx*", ("tx*",)),
     ("req_*", ("req_*",)),
@@ -174,17 +177,21 @@ def flat_delay(direction, side, boundary, clock, period, hold_uncertainty, setup
     return clock["early"] + hold_uncertainty - required
 
 
+def check_label(check, corner, mode):
+    return f"{check}, {corner}" + ("" if mode == "func" else f", {mode}")
+
+
 def gather(corner_data, budgets, first, limits):
-    period, hold_uncertainty, setup_uncertainty, _ = limits
     rows = {}
-    unbudgeted = set()
-    for folder, corner, check, side in RUNS:
+    unbudgeted = {}
+    for folder, corner, check, side, mode in RUNS:
+        period, hold_uncertainty, setup_uncertainty, _ = limits[mode]
         data = corner_data[folder]
         for (instance, port), (direction, slack) in data["slacks"].items():
-            final_bounds = budget_of(budgets, port, direction)
-            first_bounds = budget_of(first, port, direction)
+            final_bounds = budget_of(budgets[mode], port, direction)
+            first_bounds = budget_of(first[mode], port, direction)
             if final_bounds is None or first_bounds is None:
-                unbudgeted.add(port)
+                unbudgeted.setdefault(mode, set()).add(port)
                 continue
             delay = flat_delay(direction, side, data["boundary"][(instance, port)], data["clocks"][instance],
                                period, hold_uncertainty, setup_uncertainty)
@@ -194,7 +201,7 @@ def gather(corner_data, budgets, first, limits):
                 margin = bound - delay if side == "max" else delay - bound
             bus = bus_of(port)
             key = (folder, instance, bus)
-            row = rows.setdefault(key, {"run": folder, "corner": corner, "check": check, "side": side, "instance": instance,
+            row = rows.setdefault(key, {"run": folder, "corner": corner, "check": check, "side": side, "mode": mode, "instance": instance,
                                         "bus": bus, "group": group_of(bus), "direction": direction, "bits": 0,
                                         "first": set(), "final": set(), "slack": None, "delay": None,
                                         "margin": None})
@@ -206,8 +213,9 @@ def gather(corner_data, budgets, first, limits):
             if margin is not None and (row["margin"] is None or margin < row["margin"]):
                 row["margin"] = margin
                 row["delay"] = delay
-    if unbudgeted:
-        raise InputError(f"no budget in mode func for {', '.join(sorted(unbudgeted)[:8])}")
+    for mode in MODES:
+        if mode in unbudgeted:
+            raise InputError(f"no budget in mode {mode} for {', '.join(sorted(unbudgeted[mode])[:8])}")
     return rows
 
 
@@ -230,7 +238,7 @@ def summarize(rows, instances):
     slack_rows = []
     margin_rows = []
     for group in groups:
-        for folder, corner, check, side in RUNS:
+        for folder, corner, check, side, mode in RUNS:
             members = [row for row in rows.values() if row["group"] == group and row["run"] == folder]
             if not members:
                 continue
@@ -249,7 +257,7 @@ def summarize(rows, instances):
                 bus = buses[0]
             per_instance = {row["instance"]: row for row in members if row["bus"] == bus}
             slack_rows.append({
-                "group": group, "check": f"{check}, {corner}", "port": bus,
+                "group": group, "check": check_label(check, corner, mode), "port": bus,
                 "first": bounds_text(first), "final": bounds_text(final),
                 "slacks": [value_text(per_instance[name]["slack"]) if name in per_instance else "-" for name in instances],
                 "instance": worst["instance"] if worst else "-",
@@ -260,7 +268,7 @@ def summarize(rows, instances):
             measured = [row for row in members if row["margin"] is not None]
             least = min(measured, key=lambda row: (row["margin"], row["instance"], row["bus"])) if measured else None
             margin_rows.append({
-                "group": group, "check": f"{check}, {corner}", "bound": "max" if side == "max" else "min",
+                "group": group, "check": check_label(check, corner, mode), "mode": mode, "bound": "max" if side == "max" else "min",
                 "first": bounds_text(first, index), "final": bounds_text(final, index),
                 "port": least["bus"] if least else "-", "instance": least["instance"] if least else "-",
                 "delay": value_text(least["delay"]) if least else "-",
@@ -286,7 +294,8 @@ def literal(name):
 
 
 def write_document(path, args, slack_rows, margin_rows, corner_data, instances, misses, same_budgets, limits):
-    period, hold_uncertainty, setup_uncertainty, _ = limits
+    period, hold_uncertainty, setup_uncertainty, _ = limits["func"]
+    shift_period = limits["shift"][0]
     run = args.run
     first_label = f"first, {args.first_run}"
     final_label = f"final, {args.final_run}"
@@ -298,7 +307,7 @@ def write_document(path, args, slack_rows, margin_rows, corner_data, instances, 
         "",
         "The partition ``lac_pipe`` is built once, closed alone against one set of port budgets, and placed four times. "
         f"Flat timing of both levels then shows what each budget is worth in each placement. The tables below come from run {run}, "
-        "with extracted parasitics and 5% OCV, setup at SS and hold at SS and FF. "
+        "with extracted parasitics and 5% OCV, setup at SS and hold at SS and FF, in the functional mode and in scan shift. "
         f"The first budgets are those of commit {args.first_commit}, under which run {args.first_run} closed the partition, "
         f"and the final budgets are those that the partition's sign-off configuration holds now (run {args.final_run}).",
         "",
@@ -320,7 +329,7 @@ def write_document(path, args, slack_rows, margin_rows, corner_data, instances, 
         "the flat slack differs from the partition's own slack plus the margin. "
         "The flat delay also leaves out the port's own wire inside the partition and the partition's clock driver, about 2 ps.",
         "",
-        f"The period is {period * 1000:.1f} ps, with {setup_uncertainty * 1000:.0f} ps of setup and {hold_uncertainty * 1000:.0f} ps "
+        f"The period is {period * 1000:.1f} ps in ``func`` and {shift_period * 1000:.0f} ps in ``shift``, with {setup_uncertainty * 1000:.0f} ps of setup and {hold_uncertainty * 1000:.0f} ps "
         "of hold uncertainty. A dash marks a port without a timed path (constant or unread). "
         "When you set new budgets, start from the second table, which gives the least margin of each group.",
         "",
@@ -346,7 +355,7 @@ def write_document(path, args, slack_rows, margin_rows, corner_data, instances, 
     header = ["level", "corner", "registers", "mean arrival", "clock pin, early", "clock pin, late"]
     body = []
     shown = set()
-    for folder, corner, _, _ in RUNS:
+    for folder, corner, _, _, _ in RUNS:
         if corner in shown:
             continue
         shown.add(corner)
@@ -370,7 +379,7 @@ def write_document(path, args, slack_rows, margin_rows, corner_data, instances, 
 
 
 def write_table(path, rows, instances):
-    header = ["corner", "check", "group", "port", "direction", "bits", "instance", "first_min_ns", "first_max_ns",
+    header = ["corner", "check", "mode", "group", "port", "direction", "bits", "instance", "first_min_ns", "first_max_ns",
               "final_min_ns", "final_max_ns", "flat_slack_ns", "flat_delay_ns", "margin_ns"]
     order = [name for name, _ in GROUPS]
     with open(path, "w") as handle:
@@ -379,7 +388,7 @@ def write_table(path, rows, instances):
                                                            row["bus"], instances.index(row["instance"]))):
             first = (min(bound[0] for bound in row["first"]), max(bound[1] for bound in row["first"]))
             final = (min(bound[0] for bound in row["final"]), max(bound[1] for bound in row["final"]))
-            cells = [row["corner"], row["check"], row["group"], row["bus"], row["direction"], str(row["bits"]), row["instance"],
+            cells = [row["corner"], row["check"], row["mode"], row["group"], row["bus"], row["direction"], str(row["bits"]), row["instance"],
                      f"{first[0]:.4f}", f"{first[1]:.4f}", f"{final[0]:.4f}", f"{final[1]:.4f}",
                      "INF" if row["slack"] is None else f"{row['slack']:.4f}",
                      "INF" if row["delay"] is None else f"{row['delay']:.4f}",
@@ -389,7 +398,7 @@ def write_table(path, rows, instances):
 
 def main():
     parser = argparse.ArgumentParser(description="Report each lac_pipe port budget against its flat slack in every copy")
-    parser.add_argument("--flat", default="build/flat", help="flat timing folder with the SS, SS_hold and FF results")
+    parser.add_argument("--flat", default="build/flat", help="flat timing folder with the results of every run")
     parser.add_argument("--run", required=True, help="run that made the flat results")
     parser.add_argument("--budgets", default="signoff/lac_pipe.toml", help="partition configuration with the final budgets")
     parser.add_argument("--first-commit", default="8e9b15c", help="commit whose signoff/lac_pipe.toml holds the first budgets")
@@ -405,18 +414,24 @@ def main():
 
     # Read every input before writing anything
     try:
-        budgets = read_budgets(args.budgets, "func")
-        first, first_source = first_budgets(args, "func")
-        print(f"budget_report: {len(first)} first budgets from {first_source}, {len(budgets)} final budgets from {args.budgets}", flush=True)
-        limits = read_limits(args.budgets, "func")
-        print(f"budget_report: period {limits[0]:.4f} ns, uncertainty {limits[2]:.3f} ns setup and {limits[1]:.3f} ns hold from {limits[3]}", flush=True)
+        budgets = {}
+        first = {}
+        limits = {}
+        for mode in MODES:
+            budgets[mode] = read_budgets(args.budgets, mode)
+            first[mode], first_source = first_budgets(args, mode)
+            print(f"budget_report: mode {mode}, {len(first[mode])} first budgets from {first_source}, "
+                  f"{len(budgets[mode])} final budgets from {args.budgets}", flush=True)
+            limits[mode] = read_limits(args.budgets, mode)
+            print(f"budget_report: mode {mode}, period {limits[mode][0]:.4f} ns, uncertainty {limits[mode][2]:.3f} ns setup "
+                  f"and {limits[mode][1]:.3f} ns hold from {limits[mode][3]}", flush=True)
         corner_data = {}
-        for folder, corner, check, _ in RUNS:
+        for folder, corner, check, _, mode in RUNS:
             corner_data[folder] = read_corner(args.flat, folder)
-            print(f"budget_report: {check} at {corner}, {len(corner_data[folder]['slacks'])} port bits in "
+            print(f"budget_report: {check} at {corner} in mode {mode}, {len(corner_data[folder]['slacks'])} port bits in "
                   f"{' '.join(corner_data[folder]['instances'])} from {os.path.join(args.flat, folder)}", flush=True)
         instances = corner_data["SS"]["instances"]
-        if any(corner_data[folder]["instances"] != instances for folder, _, _, _ in RUNS):
+        if any(corner_data[folder]["instances"] != instances for folder, _, _, _, _ in RUNS):
             raise InputError("the flat timing runs hold different partition copies")
         rows = gather(corner_data, budgets, first, limits)
     except (InputError, BudgetError) as error:
@@ -425,7 +440,7 @@ def main():
 
     # Write the tables
     slack_rows, margin_rows = summarize(rows, instances)
-    misses = sorted({(row["bus"], row["instance"], f"{row['check']} at {row['corner']}", row["slack"]) for row in rows.values()
+    misses = sorted({(row["bus"], row["instance"], f"{row['check']} at {row['corner']}" + ("" if row["mode"] == "func" else f" in {row['mode']}"), row["slack"]) for row in rows.values()
                      if row["slack"] is not None and row["slack"] < 0}, key=lambda miss: (miss[2] != "setup at SS", miss[0], miss[1]))
     same_budgets = all(row["first"] == row["final"] for row in rows.values())
     table_path = os.path.join(args.build, "budget_report.tsv")
@@ -434,13 +449,13 @@ def main():
     print(f"budget_report: wrote {table_path} and {args.doc}", flush=True)
 
     # Print the summary
-    print(f"\n{'group':18} {'check':10} {'worst port':18} {'worst copy':10} {'slack':>7} {'margin':>7}")
+    print(f"\n{'group':18} {'check':17} {'worst port':18} {'worst copy':10} {'slack':>7} {'margin':>7}")
     for row in slack_rows:
         slack = min((float(value) for value in row["slacks"] if value != "-"), default=None)
-        print(f"{row['group']:18} {row['check']:10} {row['port']:18} {row['instance']:10} {value_text(slack):>7} {row['margin']:>7}")
-    print(f"\n{'group':18} {'check':10} {'bound':5} {'final':>7} {'port':18} {'copy':8} {'delay':>7} {'margin':>7}")
+        print(f"{row['group']:18} {row['check']:17} {row['port']:18} {row['instance']:10} {value_text(slack):>7} {row['margin']:>7}")
+    print(f"\n{'group':18} {'check':17} {'bound':5} {'final':>7} {'port':18} {'copy':8} {'delay':>7} {'margin':>7}")
     for row in margin_rows:
-        print(f"{row['group']:18} {row['check']:10} {row['bound']:5} {row['final']:>7} {row['port']:18} {row['instance']:8} {row['delay']:>7} {row['margin']:>7}")
+        print(f"{row['group']:18} {row['check']:17} {row['bound']:5} {row['final']:>7} {row['port']:18} {row['instance']:8} {row['delay']:>7} {row['margin']:>7}")
     print()
 
     # A final budget short of a copy's flat delay is a miss, open only while the pending list gives it
@@ -452,6 +467,8 @@ def main():
         if row["margin"] == "-" or float(row["margin"]) >= 0:
             continue
         key = "budget_" + re.sub(r"[^a-z0-9]+", "_", row["group"].split(",")[0].lower()).strip("_") + "_" + row["bound"]
+        if row["mode"] != "func":
+            key += f"_{row['mode']}"
         short_keys.add(key)
         text = (f"the final {row['bound']} budget of {row['group']} does not cover {row['port']} in {row['instance']} "
                 f"at {row['check']}, margin {row['margin']} ns")

@@ -15,7 +15,7 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 # Each run: its corner, the path side that it times, the check that it makes and the mode
 RUNS = {"SS": ("SS", "max", "setup", "func"), "SS_hold": ("SS", "min", "hold", "func"),
         "FF": ("FF", "min", "hold", "func"), "SS_shift": ("SS", "max", "setup", "shift"),
-        "FF_shift": ("FF", "min", "hold", "shift")}
+        "SS_shift_hold": ("SS", "min", "hold", "shift"), "FF_shift": ("FF", "min", "hold", "shift")}
 GROUPS = ("rx_*", "tx_*", "req_*", "rsp_*", "rst_n", "scan_*")
 
 
@@ -213,7 +213,7 @@ def main():
     parser.add_argument("--build", default="build/flat", help="folder for logs, reports and tables")
     parser.add_argument("--budgets", default="signoff/lac_pipe.toml", help="partition configuration with the port budgets")
     parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=list(RUNS),
-                        help="every run by default: setup at SS, hold at SS and FF in func, setup at SS and hold at FF in shift")
+                        help="every run by default: setup at SS and hold at SS and FF, in func and in shift")
     parser.add_argument("--threads", type=int, default=4, help="threads of each run")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds before a run counts as failed")
     parser.add_argument("--pending", default="signoff/pending")

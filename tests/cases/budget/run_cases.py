@@ -18,6 +18,7 @@ CASES = [
     ("hold miss on one copy", "negative_slack", FIRST_FILE, 1, "negative flat slack on u_pipe1/rsp_sequence -0.020 ns, hold at FF"),
     ("boundary file missing", "missing_boundary", FIRST_FILE, 2, "missing {case}/FF/boundary.tsv"),
     ("hold at SS not run", "missing_ss_hold", FIRST_FILE, 2, "missing {case}/SS_hold/ports.tsv"),
+    ("shift hold at FF not run", "missing_ff_shift", FIRST_FILE, 2, "missing {case}/FF_shift/ports.tsv"),
     ("port line cut short", "unparsed_ports", FIRST_FILE, 2, "line 2 has 3 fields, not 4"),
     ("slack not a number", "unparsed_slack", FIRST_FILE, 2, "'n/a' is not a number"),
     ("port bit without boundary timing", "mismatched_bits", FIRST_FILE, 2, "ports.tsv and boundary.tsv list different port bits"),
@@ -27,6 +28,7 @@ CASES = [
     ("limits file missing", "missing_limits", FIRST_FILE, 2, "cannot read the limits"),
     ("unknown first commit", "base", ["--first-commit", "0000000"], 2, "cannot read signoff/lac_pipe.toml at commit 0000000"),
     ("final budget short of a copy", "short_budget", FIRST_FILE, 1, "budget_rsp_max is not in"),
+    ("shift budget short of a copy", "short_shift_budget", FIRST_FILE, 1, "budget_tx_max_shift is not in"),
     ("short budget in the pending list", "short_budget_pending", FIRST_FILE, 0, "budget_report OPEN"),
     ("pending budget that covers every copy", "covered_budget_pending", FIRST_FILE, 1, "budget_rsp_max, but that budget covers every copy"),
 ]

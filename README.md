@@ -77,7 +77,7 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 | `make signoff-pipe`, `make signoff-top` | the full sign-off of one level |
 | `make scan-sim` | the scan shift simulation through all 48 chains (`PIPE_DB`, `TOP_DB`) |
 | `make check-targets` | the targets that `signoff` does not measure: outline, utilization, channels, routing layers, SLVT share, IR drop of both levels added, latency and round trip |
-| `make flat-timing` | flat timing of the top with each partition's netlist and parasitics: setup at SS, hold at SS and hold at FF in `func`, and setup at SS and hold at FF in `shift`, with each port's budget against its slack in every instance |
+| `make flat-timing` | flat timing of the top with each partition's netlist and parasitics: setup at SS and hold at SS and FF, in `func` and in `shift`, with each port's budget against its slack in every instance |
 | `make views`, `make check-views` | the hand-off views of both levels under `build/views/`, and their check against the routed partition |
 | `make pictures` | layout pictures of both routed levels under `build/pictures/` |
 | `make signoff` | both levels to GDS, both full sign-offs, the scan simulation, the target check, flat timing and the four-state reset check, from a clean checkout (`scripts/signoff_all.sh`); the views and pictures are built by their own targets |
@@ -86,7 +86,7 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. The bench has twelve runs, one per case in `tests/cases/`, among them `config_order` (an entry write followed 4 to 12 cycles later by a template or counter write of the same pipe, whose outcomes must keep the pipe's order) and `reset` (which ends with a template write cut by a reset 1 to 24 cycles after its frame), and the scan-enable bench cuts template writes with a one-cycle `scan_en` pulse in the same way. It ends with a line `N passed, N failed`. On clean clones of bfc6fc8, ddd2faf and 912121f with an empty HOME it took about 13 minutes beside the layout runs of those sessions (8 passed, 0 failed).
 
-Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), `make budget-report-fails` (13 bad inputs, among them a final budget short of a copy with no pending row and a missing hold run at SS, and 2 good ones), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). In the release run r39 (record r39_release_build), `make scan-sim` passed all 48 chains, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization), `make flat-timing` passed at SS and FF, and the four-state reset check passed. `make views` built every hand-off view from r39's databases, `make check-views` passed all 13 items, with the partition's Liberty views within 1.3 ps of the routed partition on the port arcs checked, and `make check-views-fails` rejected all 16 bad views. The other bad-input checks were not run on r39, and were last run on earlier databases.
+Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), `make budget-report-fails` (15 bad inputs, among them a final budget short of a copy with no pending row, the same in the shift mode, and a missing hold run at SS or shift hold run at FF, and 2 good ones), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). In the release run r39 (record r39_release_build), `make scan-sim` passed all 48 chains, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization), `make flat-timing` passed at SS and FF, and the four-state reset check passed. `make views` built every hand-off view from r39's databases, `make check-views` passed all 13 items, with the partition's Liberty views within 1.3 ps of the routed partition on the port arcs checked, and `make check-views-fails` rejected all 16 bad views. The other bad-input checks were not run on r39, and were last run on earlier databases.
 
 ## RTL freeze
 
