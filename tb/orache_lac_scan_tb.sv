@@ -9,9 +9,10 @@ module orache_lac_scan_tb;
   localparam int RESET_CYCLES = 260;
   localparam int LATENCY = 18;
   localparam int SETTLE_CYCLES = 40;
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 60000;
   localparam int CUT_OFFSETS = 24;
   localparam int CUT_LAPS = 2;
+  localparam int LONG_PULSE = 3;
 
   // Ports
   logic clk = 1'b0;
@@ -442,11 +443,15 @@ module orache_lac_scan_tb;
     wait_cycles(SETTLE_CYCLES);
   endtask
 
-  // Cut a template write by a one-cycle scan_en pulse in cycle offset of its frame, then
-  // reset. Hits every four cycles on all pipes read the copies in the cycles around the
+  // Cut a template write by a scan_en pulse of pulse cycles from cycle offset of its frame,
+  // then reset. Hits every four cycles on all pipes read the copies in the cycles around the
   // write. The writer's own frame leaves a gap in its reads, so one other pipe shares its
   // phase, and the phase that no pipe reads in is 3 in the first lap and 1 in the second.
-  task automatic cut_template_write(input int tunnel, input int writer, input int offset, input int lap);
+  // A three-cycle pulse that starts in the cycle after the first write cycle ends just
+  // before the next read of a copy deferred there, so that copy waits once more after
+  // scan_en falls.
+  task automatic cut_template_write(input int tunnel, input int writer, input int offset, input int lap,
+                                    input int pulse);
     logic [255:0] old_word;
     logic [255:0] new_word;
     int phase [PIPES];
@@ -483,6 +488,7 @@ module orache_lac_scan_tb;
       end
       @(posedge clk);
     end
+    repeat (pulse - 1) @(posedge clk);
     @(negedge clk);
     scan_en = 1'b0;
     rst_n = 1'b0;
@@ -626,13 +632,21 @@ module orache_lac_scan_tb;
     write_entries();
     for (int lap = 0; lap < CUT_LAPS; lap++) begin
       for (int offset = 1; offset <= CUT_OFFSETS; offset++)
-        cut_template_write(cut_tunnel, (offset + 2 * lap) % PIPES, offset, lap);
+        cut_template_write(cut_tunnel, (offset + 2 * lap) % PIPES, offset, lap, 1);
       $display("cycle %0d: tunnel %0d template writes cut by scan_en, lap %0d, %0d frames checked, %0d mismatches",
                edges, cut_tunnel, lap, frames_checked, mismatches);
     end
 
+    // Cut them again by a longer pulse
+    for (int lap = 0; lap < CUT_LAPS; lap++) begin
+      for (int offset = 1; offset <= CUT_OFFSETS; offset++)
+        cut_template_write(cut_tunnel, (offset + 2 * lap) % PIPES, offset, lap, LONG_PULSE);
+      $display("cycle %0d: tunnel %0d template writes cut by scan_en for %0d cycles, lap %0d, %0d frames checked, %0d mismatches",
+               edges, cut_tunnel, LONG_PULSE, lap, frames_checked, mismatches);
+    end
+
     // Final checks
-    if (frames_checked != 3 * PIPES * KEYS + CUT_LAPS * CUT_OFFSETS * PIPES) fail_now($sformatf("%0d frames checked", frames_checked));
+    if (frames_checked != 3 * PIPES * KEYS + 2 * CUT_LAPS * CUT_OFFSETS * PIPES) fail_now($sformatf("%0d frames checked", frames_checked));
     if (mismatches != 0) fail_now($sformatf("%0d mismatches", mismatches));
     $display("BENCH PASS");
     $finish;
