@@ -79,3 +79,33 @@ The final design is release 1.0, run r39 (commit 1217c4e), rebuilt from an empty
      - serious
      - The lowest-numbered hitting way wins, by a priority select in ``lac_lookup`` and the same rule in the reference model.
      - bench case ``way_priority``, the same key in two ways of one set on every pipe
+
+Review of the mended configuration decoder
+------------------------------------------
+
+After release 1.0 the configuration decoder was changed (a seven-cycle queue for template and counter writes, and a later copy write that has no reset and waits out ``scan_en``), and ``scan_en`` was timed in scan shift. That change was read once more from the requirements, the plan and the interface alone, working commands, reads, resets and ``scan_en`` through it cycle by cycle. The command rates, the queue depth, the order of one pipe's commands and a reset in each cycle of a command's life gave no fault. The three findings below did. DR-15 and DR-16 changed the plan, and DR-14 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-14
+     - In the netlist every register shifts while ``scan_en`` is high, the later copy flags and the write register too. In the first cycle after ``scan_en`` falls they write shifted data into the copies that their shifted flags select, even with ``rst_n`` held low, and the queue's last stage can write all four copies when the spine's shifted reset register reads as released. That breaks the interface's rule that templates keep their contents through a shift and the reset after it. Release 1.0 had the same fault through its pending flags.
+     - serious
+     - Open. It needs those registers kept out of the scan chains and held while ``scan_en`` is high, or a rule in the interface that templates are written again after a shift, and either needs a new layout of the top, which run r40 does not have.
+     - none yet: no bench shifts a netlist
+   * - DR-15
+     - A template write in cycle W is deferred on pipe 3, which reads its copy in W and again in W + 4, and ``scan_en`` is high from W + 1 to W + 3. The later copy write and pipe 3's read then meet in W + 4, and the plan did not say which one wins. If the read won and the write were dropped, copy 3 would keep the old word through the reset that must follow.
+     - minor
+     - The decoder keeps the later write pending while its pipe reads the copy or ``scan_en`` is high (``rtl/lac_config.sv``), so it is written in W + 5, and the plan now says so.
+     - the scan-enable bench's laps with a three-cycle ``scan_en`` pulse
+   * - DR-16
+     - The top gives its scan shift inputs and outputs 4 ns at its own ports, and the partition gave its ports the same 4 ns, which leaves out the top's wire, its scan enable tree and the partition's later clock. In flat timing of run r40 the worst copy sees ``scan_en`` at 4.59 ns, ``scan_in`` at 4.13 ns, ``rx_data`` at 4.09 ns, ``scan_out`` at 4.10 ns and ``tx_data`` at 4.06 ns at SS.
+     - minor
+     - The partition's shift budgets are now 4.2 ns at every port and 4.7 ns at ``scan_en``, and ``rx_*`` keeps its functional minimum of -35 ps. The ``req_*`` minimum is short in shift as it is in ``func`` and stands in the pending list.
+     - ``make flat-timing`` in ``shift`` and ``make budget-report`` with its shift rows, run r40, and the partition's sign-off in ``shift``

@@ -140,7 +140,7 @@ The requests' flat hold delay came to -112 ps in ``u_pipe1`` (run r28), because 
 
 ``rst_n`` got a minimum of its own. In the sign-off of run r27 its hold missed by 6.2 ps at FF with the -35 ps minimum, while its setup had only 7.0 ps to spare at SS, and every delay that can be added inside the partition costs more at SS than it gains at FF. The -35 ps rule counts only the clock spread at the clock pin, but the top's reset register reaches each copy over a long wire and a port buffer. The minimum is therefore the flat hold delay of ``rst_n`` less 10 ps, 95 ps from the 105 ps of run r13 (156 ps in run r28). The maximum is the flat delay of 568 ps in ``u_pipe1`` (run r28) plus 20 ps, 590 ps. The partition of run r35 was built under these budgets, and its ``rst_n`` path passes hold in both modes, by 71.5 ps at FF.
 
-In scan shift every partition port has 40% of the 10 ns period, with a minimum of 0, except ``rst_n`` (95 ps, as in ``func``) and ``scan_en``. ``scan_en`` is timed in the shift mode with no constant on it. The top's scan enable tree brings it to every copy at least 246 ps after the copy's mean register clock at FF (run r40's top at its tree stage), so the partition's shift minimum for ``scan_en`` is 100 ps, which also covers the direct path from its port buffer to the scan enable pin of the partition's reset register.
+In scan shift the top gives its ports 40% of the 10 ns period. Every partition port has 4.2 ns, which adds the top's wire and the partition's later clock (flat timing of run r40), with a minimum of 0, except ``rx_*`` (-35 ps, as in ``func``), ``rst_n`` (95 ps, as in ``func``) and ``scan_en``. ``scan_en`` is timed in the shift mode with no constant on it. The top's scan enable tree brings it to the copies between 217 ps after their mean register clock at FF and 4.59 ns at SS (flat timing of run r40), so the partition gives it 100 ps to 4.7 ns. The minimum also covers the direct path from its port buffer to the scan enable pin of the partition's reset register.
 
 Flat timing of run r38 reads both sign-offs' netlists and parasitics, with r38's partition in all four copies, at SS for setup and FF for hold. It passes, with a worst setup slack of +12.6 ps and a worst hold slack of +2.4 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports is below, in ps.
 

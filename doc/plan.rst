@@ -380,7 +380,7 @@ The requests keep their minimum of -35 ps although their flat hold delay came to
 
 ``scan_out*`` keeps its first maximum. Its flat paths had 31 ps or more of slack in every copy with it, and the larger figure would leave the partition's chain ends about 26 ps short. The spine links now give the partition 472 ps for a request and 352 ps for a response, where the first split gave 150, because the flat paths showed that the top wire of even the outer links takes under 420 ps. The ``rsp_valid`` input drives the enable of the response register's clock gate, whose clock runs about 150 ps ahead of the registers, so it needs the larger share. ``make budget-report`` prints every port's final budget against its flat slack in each copy.
 
-Hold inside a block reads a few picoseconds worse in flat timing than alone, so the partition closes hold with some margin at FF. In scan shift the port budgets are 40% of 10 ns, with a minimum of 0, except that ``rst_n`` keeps its functional minimum of 95 ps. Its wire from the top's reset register is the same in both modes, and the ECO repairs hold in ``func`` only, so with 0 the shift check of run r33 missed by 26.8 ps on a path that ``func`` credits with 95 ps. ``scan_en`` is timed in scan shift with no constant on it, and the top's scan enable tree brings it to every copy at least 246 ps after the copy's mean clock at FF (run r40), so its minimum there is 100 ps.
+Hold inside a block reads a few picoseconds worse in flat timing than alone, so the partition closes hold with some margin at FF. In scan shift the top gives its own ports 40% of 10 ns, and the partition's budgets add the top's wire and the partition's later clock to that, from flat timing of run r40: 4.2 ns at every port, with a minimum of 0, and 4.7 ns at ``scan_en``, which the top's scan enable tree brings to the copies up to 4.59 ns after their mean clock at SS. ``rx_*`` keeps its functional minimum of -35 ps, and ``rst_n`` its 95 ps. The reset's wire from the top's reset register is the same in both modes, and the ECO repairs hold in ``func`` only, so with 0 the shift check of run r33 missed by 26.8 ps on a path that ``func`` credits with 95 ps. ``scan_en`` is timed in scan shift with no constant on it. It reaches every copy 217 ps or more after the copy's mean clock at FF (run r40), so its minimum there is 100 ps.
 
 Clock tree
 ----------

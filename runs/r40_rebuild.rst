@@ -103,7 +103,99 @@ The top of r40 placed at +13.9 ps at SS (83% utilization with the partitions), i
    [ERROR DRT-1231] Pin u_spine.u_config.g_slot\[1\].data\[247\]$_DFF_P_/SI does not have access point
    eco: detailed route failed (DRT-1231)
 
-The pin is the scan input of a decoder queue flop, one of the registers that the mend added, and a kept wire of a net that the repairs did not touch covers its access. The partition's ECO met the same error in runs r18 and r20 and has routed every signal net around its kept clock wires since run r21. Commit 0f1f7f0 gives the top that route too, and the ECO was running again on it when this record was written. The repair, the top's sign-off, flat timing and the project's scan, target, view and reset checks of r40 had not run.
+The pin is the scan input of a decoder queue flop, one of the registers that the mend added, and a kept wire of a net that the repairs did not touch covers its access. The partition's ECO met the same error in runs r18 and r20 and has routed every signal net around its kept clock wires since run r21. Commit 0f1f7f0 gives the top that route too. The second ECO, ``make top-gds THREADS=8`` on the same routed top, repaired to the same estimate, then destroyed and routed all 16,301 signal nets again on a fresh global route with the 602 clock wires fixed, none of which the router changed:
+
+::
+
+   eco: detailed route ended with 0 violations, the full route with 0
+   eco: after routing setup WNS 10.0 ps, TNS 0.0 ps at SS, hold WNS -21.9 ps at FF, 15 hold endpoints below zero at either corner, 5 slew violations
+   eco: after the routed threshold swap SLVT 432 of 35490 cells, 1.2%
+   eco: wrote build/orache_lac/5_eco.odb in 109.8 min
+
+The route took four passes (12,176 violations after the first, 1,214 after the second) and about 90 of the 110 minutes, against 54 minutes for the whole ECO of r39, whose route covered only the changed nets.
+
+The post-route repair then closed hold in two rounds and cleared the markers that routes among kept wires leave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - setup at SS
+     - hold at FF
+     - time
+   * - after the ECO
+     - 
+     - +10.0 ps
+     - -21.9 ps (15 endpoints)
+     - 110 min
+   * - repair round 1
+     - 25 cells swapped, 14 delay cells, 56 nets routed among 40,119 kept wires
+     - +10.0 ps
+     - -3.8 ps (2 endpoints)
+     - 46 min
+   * - repair round 2
+     - 3 cells swapped, 8 nets routed
+     - +10.0 ps
+     - +1.1 ps
+     - 47 min
+   * - closing route
+     - 197 markers after its first pass, 0 after its fourth
+     - 
+     - 
+     - 60 min
+
+
+Flat timing
+-----------
+
+``make flat-timing`` read both sign-offs' netlists and parasitics, with r40's partition in all four copies, and now times both modes: setup at SS and hold at SS and FF in ``func`` and in ``shift``. It passes, with these worst slacks over the whole design (ps, or ns where marked):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst slack
+     - where
+     - least through a copy's ports
+   * - setup at SS, ``func``
+     - +1.8
+     - spine ``rsp_template[102]`` register to ``u_pipe0``'s response register
+     - +1.8 (``u_pipe0`` inputs), +6.0 (``u_pipe3`` inputs)
+   * - hold at SS, ``func``
+     - +0.6
+     - spine ``config_data[137]`` to the ``rsp_template[246]`` register
+     - +12.6 (``u_pipe3`` outputs)
+   * - hold at FF, ``func``
+     - +0.4
+     - spine ``config_data[84]`` to ``g_pipe[1].capture_template[184]``
+     - +4.0 (``u_pipe3`` outputs), +10.0 (``u_pipe0`` outputs)
+   * - setup at SS, ``shift``
+     - +3.83 ns
+     - ``scan_en`` to ``u_pipe1/tx_data[450]``
+     - +3.83 ns (``u_pipe1`` inputs)
+   * - hold at SS and FF, ``shift``
+     - +0.6, +0.4
+     - as in ``func``
+     - as in ``func``
+
+Each run took 2.6 to 3.4 minutes at 4 threads. Hold in ``shift`` gives the same paths as in ``func``, because no endpoint's worst hold path starts at ``scan_en``: it reaches every copy 217 ps or more after the copy's mean register clock at FF.
+
+Budgets against flat timing
+---------------------------
+
+The budget report now reads all six runs. Against r40's flat timing the functional budgets behave as in r39, except that the ``rst_n`` maximum of 590 ps now covers every copy (570 ps in ``u_pipe0``), so its pending row was removed. The ``req_*`` minimum is 113 ps short at SS and 44 ps at FF in ``u_pipe3``, and the ``scan_out*`` maximum 81 ps short at SS in ``u_pipe2``. In scan shift, the first report found the partition's 40% budgets short wherever the top's own 4 ns come first:
+
+::
+
+   budget_report: the final max budget of scan_in*, scan_en does not cover scan_en in u_pipe1 at setup, SS, shift, margin -0.588 ns
+   budget_report: the final max budget of rx* does not cover rx_data in u_pipe3 at setup, SS, shift, margin -0.091 ns
+   budget_report: the final max budget of scan_out* does not cover scan_out in u_pipe2 at setup, SS, shift, margin -0.101 ns
+   budget_report: the final max budget of tx* does not cover tx_data in u_pipe2 at setup, SS, shift, margin -0.056 ns
+   budget_report: the final min budget of rx* does not cover rx_data in u_pipe2 at hold, FF, shift, margin -0.010 ns
+   budget_report: the final min budget of req_* does not cover req_config_data in u_pipe3 at hold, SS, shift, margin -0.148 ns
+
+The partition's shift budgets were therefore set from these figures: 4.2 ns at every port, 4.7 ns at ``scan_en``, and the functional minimum of -35 ps at ``rx_*``. The ``req_*`` minimum stays short in shift, for the reason that it does in ``func``, and is listed as ``budget_req_min_shift``. The ``scan_en`` minimum of 100 ps, set from the top's tree stage, holds: flat timing gives 217 ps at FF in ``u_pipe2``. The shift budgets are not inputs of the partition's layout, so only its sign-off was repeated.
 
 Not run
 -------

@@ -23,15 +23,15 @@ orache_lac,bench_latency_cycles_pipe0,18
 orache_lac,bench_latency_cycles_pipe1,18
 orache_lac,bench_latency_cycles_pipe2,18
 orache_lac,bench_latency_cycles_pipe3,18
-orache_lac,cell_area_um2,4438.31
+orache_lac,cell_area_um2,5372.23
 orache_lac,core_area_um2,126867
 orache_lac,die_area_um2,128584
 orache_lac,excepted_endpoints,0
-orache_lac,exceptions,2
-orache_lac,hold_slack_ns,0.002701
+orache_lac,exceptions,1
+orache_lac,hold_slack_ns,0.000415
 orache_lac,period_ns,0.8889
-orache_lac,power_mw,352.184
-orache_lac,setup_slack_ns,0.012551
-orache_lac,synth_cells,19342
-orache_lac,timed_endpoints,33938
-orache_lac,wire_length_um,540543
+orache_lac,power_mw,352.972
+orache_lac,setup_slack_ns,0.010037
+orache_lac,synth_cells,22832
+orache_lac,timed_endpoints,46380
+orache_lac,wire_length_um,552000

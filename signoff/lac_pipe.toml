@@ -75,24 +75,33 @@ load_ff = 20
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.095, 4.0]
+input_ns = [0.095, 4.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# scan enable in shift: the top's scan enable tree delivers it 246 ps or more after a copy's
-# mean clock at FF (run r40's top at its tree stage)
+# scan enable in shift: the top's scan enable tree delivers it 217 ps to 4.59 ns after a copy's
+# mean clock (flat timing of run r40, FF and SS)
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.100, 4.0]
+input_ns = [0.100, 4.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# ingress in shift: straight from the top's pins, so the functional minimum
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [-0.035, 4.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# the top's 4 ns at its own ports, plus its wire and the partition's later clock (run r40)
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
