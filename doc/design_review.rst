@@ -3,7 +3,7 @@ Orache-LAC design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second review of the plan added DR-12 and DR-13. Each finding was shown with a concrete failing case. The plan was changed as stated, and each row names the test or run that covers it. The bench cases, the four-state reset simulation and the placement checks run in CI. The partition has since been through its clock tree, routing and full sign-off (run r07): its SRAM clocks came out between 0 and 45 ps after their registers rather than 50 ps ahead, with 2,372 hold buffers after the tree (DR-11), and its IR drop of 1.07% misses its 0.5% share (DR-9). The top was routed in run r13. Its detailed route reported no pin access fault at the template macros (DR-1), and left 10 markers, all at the partitions' link edges. Its IR drop of 5.44% misses the top's 2.5% share (DR-9). Hold repair added 5,771 buffers after the tree and 1,588 after global route, of which only a handful reached the template inputs, while most went to scan inputs (DR-11, counted in run r10). In runs r15 and r16 the partition's SRAM clocks were hung on higher tree levels to land 50 ps ahead. Once routed globally, that made the register tree 200 ps late, so the partition is back on the plan of run r07 (pins 2 ps ahead to 15 ps behind, 4,381 hold buffers after the tree with the final budgets), and DR-11 stays open in the partition.
 
-The final design is release 1.0, run r39 (commit 1217c4e), rebuilt from an empty build folder with the databases of run r38 (commit 4d80f80). On it were run the bench cases of every row (in the sign-off's bench and gate-level runs at both levels), the four-state reset simulation, the floorplan and target checks, the top's detailed route (no access point error, DR-1), the macros check of both levels (DR-2), the round trip check (DR-5), the IR check of both levels and their sum (DR-9), the first global route without overflow (DR-10) and hold at FF at both levels (DR-11). The Murphi models (DR-4) run outside CI and were not run again on it. Rows below that name r38 hold for r39, whose databases are the same.
+The head of main is run r40, rebuilt after release 1.0 (run r39, commit 1217c4e) with a mended configuration decoder. On it were run the bench cases of every row (in the sign-off's bench and gate-level runs at both levels), the four-state reset simulation, the floorplan and target checks, the top's detailed route (no access point error, DR-1, after the ECO's first route stopped on one at a scan input and the ECO was changed to route every signal net), the macros check of both levels (DR-2), the round trip check (DR-5), the IR check of both levels and their sum (DR-9), the first global route without overflow (DR-10) and hold at FF at both levels (DR-11). The Murphi models (DR-4) ran in the session of the decoder's mend. Rows below that name r38 or r39 were not measured again on r40.
 
 .. list-table::
    :header-rows: 1

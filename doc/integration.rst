@@ -3,16 +3,16 @@ Orache-LAC integration notes
 
 Orache-LAC is one L2TP access concentrator engine of the BNG ASIC. It is delivered as the hardened block ``orache_lac`` in ASAP7 at 1.125 GHz, with four copies of the pipe partition ``lac_pipe`` stacked north to south around a spine of top-level logic, and it runs on the single clock ``clk``. Ingress from the MAC cluster enters on the west edge, and egress toward the traffic manager leaves on the east edge. The behaviour at the ports is given in the Orache-LAC interface, and the structure, floorplan and budgets in the Orache-LAC plan.
 
-This is release 1.0, at commit 1217c4e. Run r39 built it with ``make signoff`` from an empty build folder, and its databases are equal byte for byte to those of run r38, so the figures below that name r38 hold for the release too. Neither level is signed off, and both miss only what the pending list gives. The partition's full sign-off ends SIGNOFF OPEN on its die-area goal alone. The top's ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, and ``signoff run --release`` fails at both levels on those items. Flat timing of both levels together passes on this pair at SS and FF. Every open item is given under Known misses and estimates.
+These notes describe the head of main, run r40. It has a mended configuration decoder, which keeps a pipe's commands in the order of its frames and the four template copies equal through a reset or a ``scan_en`` pulse, and it times ``scan_en`` in the shift mode. Neither level is signed off, and both miss only what the pending list gives. The partition's full sign-off ends SIGNOFF OPEN on its die-area goal alone. The top's ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition. Flat timing of both levels together passes in both modes at SS and FF. Every open item is given under Known misses and estimates.
 
-The head of main differs from release 1.0 in the configuration decoder, which keeps a pipe's commands in the order of its frames and the four template copies equal through a reset or a shift, and in timing ``scan_en`` in the shift mode. Run r40 rebuilt the partition on it. It ends SIGNOFF OPEN on its die-area goal alone, with setup +5.8 ps at SS and hold +0.5 ps at FF. The top of r40 was not finished, so the top's figures in these notes are those of release 1.0.
+Release 1.0, at commit 1217c4e, was built by run r39 with the decoder as it was before the mend. Its sign-offs end on the same open items, and ``signoff run --release`` fails at both levels on them.
 
 Floorplan
 ---------
 
-.. image:: ../runs/r39_orache_lac_final.png
+.. image:: ../runs/r40_orache_lac_final.png
    :width: 160
-   :alt: orache_lac as routed in run r39, four partitions stacked north to south around the spine, whose four template macros stand in one row
+   :alt: orache_lac as routed in run r40, four partitions stacked north to south around the spine, whose four template macros stand in one row
 
 The routed top of run r38 is 224.64 x 572.40 um. The partition is one build of 213.84 x 110.16 um with a core of 211.68 x 105.84 um (run r38). It is drawn with the spine below it and placed four times, so that its south edge faces the spine in every placement. The spine lies between ``u_pipe1`` and ``u_pipe2``, and the channels between the blocks are 10 um wide, against 12 um at most.
 
@@ -142,7 +142,7 @@ The requests' flat hold delay came to -112 ps in ``u_pipe1`` (run r28), because 
 
 In scan shift the top gives its ports 40% of the 10 ns period. Every partition port has 4.2 ns, which adds the top's wire and the partition's later clock (flat timing of run r40), with a minimum of 0, except ``rx_*`` (-35 ps, as in ``func``), ``rst_n`` (95 ps, as in ``func``) and ``scan_en``. ``scan_en`` is timed in the shift mode with no constant on it. The top's scan enable tree brings it to the copies between 217 ps after their mean register clock at FF and 4.59 ns at SS (flat timing of run r40), so the partition gives it 100 ps to 4.7 ns. The minimum also covers the direct path from its port buffer to the scan enable pin of the partition's reset register.
 
-Flat timing of run r38 reads both sign-offs' netlists and parasitics, with r38's partition in all four copies, at SS for setup and FF for hold. It passes, with a worst setup slack of +12.6 ps and a worst hold slack of +2.4 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports is below, in ps.
+Flat timing of run r40 reads both sign-offs' netlists and parasitics, with r40's partition in all four copies, at SS for setup and at SS and FF for hold, in both modes. It passes, with a worst setup slack of +1.8 ps and a worst hold slack of +0.4 ps over the whole design, and every ``lac_pipe`` port has positive flat slack in all four copies. The least slack through each copy's ports in ``func`` is below, in ps. In ``shift`` the least setup slack is 3.83 ns, and hold gives the same paths as in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -153,29 +153,29 @@ Flat timing of run r38 reads both sign-offs' netlists and parasitics, with r38's
      - hold at FF, inputs
      - hold at FF, outputs
    * - ``u_pipe0``
-     - 72.5 (``rx_bytes``)
-     - 28.4 (``scan_out``)
-     - 18.0 (``rx_data``)
-     - 16.5 (``req_tunnel``)
+     - 1.8 (``rsp_template``)
+     - 49.6 (``scan_out``)
+     - 36.4 (``rx_data``)
+     - 9.8 (``req_config_data``)
    * - ``u_pipe1``
-     - 50.0 (``rx_bytes``)
-     - 74.7 (``scan_out``)
-     - 29.6 (``rx_data``)
-     - 19.8 (``req_config_data``)
+     - 53.4 (``rx_data``)
+     - 6.8 (``scan_out``)
+     - 27.4 (``rx_data``)
+     - 43.9 (``req_tunnel``)
    * - ``u_pipe2``
-     - 48.7 (``rx_bytes``)
-     - 74.0 (``scan_out``)
-     - 30.6 (``rx_data``)
-     - 31.1 (``req_config_data``)
+     - 53.2 (``rx_data``)
+     - 29.7 (``scan_out``)
+     - 27.2 (``rx_data``)
+     - 45.8 (``req_config_data``)
    * - ``u_pipe3``
-     - 41.8 (``rx_bytes``)
-     - 34.9 (``scan_out``)
-     - 39.4 (``rx_data``)
-     - 5.4 (``req_config_data``)
+     - 6.0 (``rsp_template``)
+     - 13.4 (``scan_out``)
+     - 36.6 (``rx_data``)
+     - 3.6 (``req_config_data``)
 
 ``rst_n`` itself has 129 ps or more of flat setup slack and 166 ps or more of hold slack in every copy (run r38).
 
-The next section is generated by ``make budget-report`` (``scripts/budget_report.py``) from the flat timing of run r39, and is not edited by hand. Three final budgets do not cover their worst copy's flat delay there, although every flat slack is positive, and each stands in the pending list as a miss, without which the report fails. The ``scan_out*`` maximum falls 92 ps short in ``u_pipe0``, the ``req_*`` minimum 61 ps short in ``u_pipe1`` (the requests' case above) and the ``rst_n`` maximum 37 ps short in ``u_pipe0``. The partition met these ports with room to spare, which the flat paths show.
+The next section is generated by ``make budget-report`` (``scripts/budget_report.py``) from the flat timing of run r40, in both modes, and is not edited by hand. Four final budgets do not cover their worst copy's flat delay there, although every flat slack is positive, and each stands in the pending list as a miss, without which the report fails. The ``req_*`` minimum falls 113 ps short at SS and 44 ps at FF in ``u_pipe3`` (the requests' case above), and 148 ps short in scan shift, and the ``scan_out*`` maximum 81 ps short in ``u_pipe2``. The partition met these ports with room to spare, which the flat paths show. Figures in these notes that name run r38 come from the layout of release 1.0 and were not measured again on r40.
 
 .. include:: budget_table.rst
 
@@ -377,7 +377,7 @@ Known misses and estimates
 
 The kit's SRAM Liberty views are typical-only, so sign-off derates them by 10%, and every timing figure that rests on them, which is every figure here, is an estimate. The macro powers for IR come from abstract models and are estimates too. The kit's ``fakeram_256x128``, ``fakeregfile_64x64`` and ``fakeram7_64x256`` have no layout, so the GDS holds them as empty cells, and sign-off's DRC takes them as their LEF pins. The project simulates them with behavioural models of its own. You must replace them with real memories of the same size and pin positions, then extract and time again.
 
-Run r38 leaves the misses below, and each stands in the sign-off pending list. Every other check of both levels passes: setup (+1.4 ps in the partition, +12.6 ps at the top), hold (+1.1 ps and +2.7 ps at FF), slew, clocks, routing, DRC, LVS and IR drop. The DRC deck ran on a sample of windows, 53 of 264 in the partition and 267 of 1,334 at the top.
+Run r40 leaves the misses below, and each stands in the sign-off pending list with the four short port budgets. Every other check of both levels passes: setup (+5.8 ps in the partition, +10.0 ps at the top), hold (+0.5 ps and +0.4 ps at FF), slew, clocks, routing, DRC, LVS and IR drop. The DRC deck ran on a sample of windows, 53 of 264 in the partition and 267 of 1,334 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -391,21 +391,21 @@ Run r38 leaves the misses below, and each stands in the sign-off pending list. E
      - ``lac_pipe``
      - 23,557 um2
      - 20,000 um2
-     - r38
+     - r40
    * - utilization
      - ``lac_pipe``
      - 43.8% at the start
      - 53%
-     - r38 (53% overflowed in r14 and r31)
+     - r40 (53% overflowed in r14 and r31)
    * - levels
      - ``orache_lac``
      - the partition is not signed off
      - every level signed off
-     - r38
+     - r40
    * - die area
      - ``orache_lac``
      - 128,584 um2
      - 120,000 um2
-     - r38
+     - r40
 
-The partition's setup and hold margins are thin: +1.4 ps of setup at SS and +1.1 ps of hold at FF after the post-route repair stage, which took 5.7 ps of setup from the ECO's database. Inside the partition the SRAM and register file clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps at FF (run r27, not measured since), against the plan's 50 ps, and the spine's template macros are clocked 48 to 59 ps later than their target at the top's tree stage (run r38). The template write bus does not yet get its hold cells once before it fans out to the four copies. The scan shift simulation, the target check, flat timing and the reset check pass on run r38, with the starting utilization left open.
+The margins are thin: the partition's +0.5 ps of hold at FF and the top's +0.4 ps (run r40), and +1.8 ps of flat setup at SS into ``u_pipe0``. Inside the partition the SRAM and register file clocks come 27 to 58 ps ahead of the registers' mean at SS and 23 to 45 ps at FF (run r27, not measured since), against the plan's 50 ps, and the spine's template macros are clocked 48 to 59 ps later than their target at the top's tree stage (run r38). The template write bus does not yet get its hold cells once before it fans out to the four copies. The scan shift simulation, the target check, flat timing and the reset check pass on run r38, with the starting utilization left open.

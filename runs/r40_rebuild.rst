@@ -146,6 +146,57 @@ The post-route repair then closed hold in two rounds and cleared the markers tha
      - 60 min
 
 
+Sign-off of the top
+-------------------
+
+The top's full sign-off ran with ``--record``, because its recorded figures of run r39 no longer hold: ``scan_en`` is now timed in the shift mode (one exception fewer) and the decoder's queue adds registers, so the timed endpoints grow from 33,938 to 46,380 and synthesis gives the spine 22,832 cells against 19,342.
+
+::
+
+   SIGNOFF OPEN orache_lac (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - r40
+     - r39
+   * - setup at SS, func
+     - +10.0 ps (the Ns loop)
+     - +12.6 ps
+   * - hold at FF, func and shift
+     - +0.4 ps (``config_data[84]`` to a template capture register's scan input)
+     - +2.7 ps
+   * - setup in shift
+     - +4.86 ns (``scan_en`` to the Ns file)
+     - not timed from ``scan_en``
+   * - clock slew at TT (limit 60 ps)
+     - 39.1 ps
+     - 44.1 ps
+   * - port skew at SS, TT, FF (limit 44.4 ps)
+     - 32.0, 28.5, 29.2 ps
+     - 33.8, 29.2, 28.7 ps
+   * - worst slew (limit 320 ps)
+     - 317.8 ps
+     - not in the r39 record
+   * - IR drop, VDD and VSS (limit 2.5%)
+     - 1.88%, 1.60%
+     - 1.88%, 1.60%
+   * - routing, DRC, LVS
+     - pass (267 of 1,334 windows)
+     - pass
+   * - power at TT, workload
+     - 353 mW
+     - 352 mW
+   * - mutants
+     - 28 of 30 (93.3%)
+     - 28 of 30
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+
+The level check reads the partition's sign-off, which is OPEN on its die-area goal, and the top's own die-area goal is open as in r39. The bench in this sign-off includes the scan-enable bench's new laps with a three-cycle ``scan_en`` pulse (commit 3b2b2d8), in the coverage and mutant checks.
+
 Flat timing
 -----------
 
@@ -195,9 +246,21 @@ The budget report now reads all six runs. Against r40's flat timing the function
    budget_report: the final min budget of rx* does not cover rx_data in u_pipe2 at hold, FF, shift, margin -0.010 ns
    budget_report: the final min budget of req_* does not cover req_config_data in u_pipe3 at hold, SS, shift, margin -0.148 ns
 
-The partition's shift budgets were therefore set from these figures: 4.2 ns at every port, 4.7 ns at ``scan_en``, and the functional minimum of -35 ps at ``rx_*``. The ``req_*`` minimum stays short in shift, for the reason that it does in ``func``, and is listed as ``budget_req_min_shift``. The ``scan_en`` minimum of 100 ps, set from the top's tree stage, holds: flat timing gives 217 ps at FF in ``u_pipe2``. The shift budgets are not inputs of the partition's layout, so only its sign-off was repeated.
+The partition's shift budgets were therefore set from these figures (commit 560d86c): 4.2 ns at every port, 4.7 ns at ``scan_en``, and the functional minimum of -35 ps at ``rx_*``. The ``req_*`` minimum stays short in shift, for the reason that it does in ``func``, and is listed as ``budget_req_min_shift``. The ``scan_en`` minimum of 100 ps, set from the top's tree stage, holds: flat timing gives 217 ps at FF in ``u_pipe2``. The shift budgets are not inputs of the partition's layout, so only its sign-off was repeated, and the budget report run again:
+
+::
+
+   SIGNOFF OPEN lac_pipe (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   budget_report OPEN
+
+In that sign-off the shift mode has +3.76 ns of setup at SS (``scan_en`` to a scan enable pin) and +0.5 ps of hold at FF, on the same ``rx_data[200]`` path as ``func`` now that ``rx_*`` has the same minimum in both modes. The record check passed unchanged. The top's level check, run alone afterwards on this sign-off (``--only levels``), stays open on the partition's die-area goal.
+
+The project's checks
+--------------------
+
+On r40's databases ``make scan-sim`` passed all 48 chains (8.4 minutes), ``make reset-x-check`` passed and rejected a 200-cycle reset, ``make views`` built every hand-off view, ``make check-views`` passed its 13 items (the partition's Liberty views within 1.1 ps of the routed partition on the port arcs checked) and ``make check-views-fails`` rejected all 16 bad views. ``make check-targets`` first ran before the top's sign-off had written its report, and failed on the two IR items for want of it; run again afterwards, it gave 10 passed and 1 open (the partition's starting utilization, with the IR sum of both levels at 2.30% VDD and 1.95% VSS).
 
 Not run
 -------
 
-``make check-targets``, ``make scan-sim``, ``make flat-timing`` (now with hold at SS), ``make budget-report``, the views and their checks were not run on r40, because they need the routed top. The bad-input checks other than ``make budget-report-fails`` (run in this session on its cases, 14 of 14 as expected) were not run. ``make model`` ran in this session on the mended timing and passed both models. DRC runs on the sign-off's sampled windows only, and the SRAM timing views are typical only, so every timing figure is an estimate.
+The flat timing script's bad inputs were not run on r40. ``make scan-sim-fails`` rejected a cut chain on r40's databases, ``make check-targets-fails`` gave 28 of 28 cases as expected, and ``make budget-report-fails`` ran on its cases (17 of 17 as expected) and ``make model`` on the mended timing, both in the sessions of this run. ``signoff run --release`` was not run on r40, whose open items are those of r39. DRC runs on the sign-off's sampled windows only, and the SRAM timing views are typical only, so every timing figure is an estimate.

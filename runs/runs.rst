@@ -499,21 +499,31 @@ Every run that decided something has a record beside this table. Slacks are at t
    * - r40
      - ``lac_pipe``
      - 7109335 (partition inputs unchanged up to 0786115), from an empty build folder; shift constraints and sign-off configuration of 79d0f5b
-     - full sign-off (SIGNOFF OPEN: die area only), after a first sign-off that missed hold in ``shift`` by 0.5 ps at ``scan_en``
+     - full sign-off (SIGNOFF OPEN: die area only), after a first sign-off that missed hold in ``shift`` by 0.5 ps at ``scan_en``, and again at 560d86c with the shift budgets from flat timing (OPEN: die area only)
      - +5.8 (sign-off, SS)
      - 0.00
-     - +0.5 ps at FF in ``func``, +5.0 ps in ``shift`` (sign-off)
+     - +0.5 ps at FF in ``func``, +5.0 ps in ``shift`` (sign-off); +0.5 ps in ``shift`` with the shift budgets of 560d86c
      - none (global route)
      - 0 markers after the closing route (33 found); routing, DRC (53 of 264 windows) and LVS pass
      - 23,557 um2 die; no slew pin over 320 ps
    * - r40 top
      - ``orache_lac``
-     - 0786115, on r40's partition
-     - detailed route; the first ECO stopped on DRT-1231 at a queue flop's scan input, the second (0f1f7f0, every signal net routed) was running at the time of the record
-     - +13.9 (placement), +2.0 (global route)
+     - 0786115, on r40's partition; ECO of 0f1f7f0 (every signal net routed again)
+     - full sign-off (SIGNOFF OPEN: levels and die area), recorded; the first ECO had stopped on DRT-1231 at a queue flop's scan input
+     - +13.9 (placement), +2.0 (global route), +10.0 (sign-off, SS)
      - 0.00
-     - +3.6 ps at FF (global route); 3,595 hold cells after the tree
+     - +0.4 ps at FF (sign-off); 3,595 hold cells after the tree
      - none (global route)
-     - 0 violations after the detailed route
-     - 128,584 um2 die; 83% placed utilization with the partitions
+     - 0 markers; the closing route removed 197 in four passes; routing, DRC (267 of 1,334 windows) and LVS pass
+     - 128,584 um2 die; 83% placed utilization with the partitions; port skew 32.0 ps at SS, clock slew 39.1 ps at TT
+   * - r40 flat
+     - both
+     - 52edf6a to 560d86c, ``make flat-timing`` on the two r40 sign-offs, both modes
+     - flat timing at SS and FF in ``func`` and ``shift``, PASS; budget report OPEN on four short budgets
+     - +1.8 (design and ports)
+     - 0.00
+     - +0.4 ps (design), +3.6 ps through the ports
+     - not applicable
+     - not applicable
+     - scan simulation of 48 chains, reset check, ``make check-views`` (13 items) and ``make check-views-fails`` (16 cases) pass; target check (10 passed, 1 open) and its IR sum (2.30% VDD, 1.95% VSS) pass
 
