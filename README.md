@@ -84,7 +84,7 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 
 ## Testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. The bench has twelve runs, one per case in `tests/cases/`, among them `config_order` (an entry write followed 4 to 12 cycles later by a template or counter write of the same pipe, whose outcomes must keep the pipe's order) and `reset` (which ends with a template write cut by a reset 1 to 24 cycles after its frame), and the scan-enable bench cuts template writes with one-cycle and three-cycle `scan_en` pulses in the same way. `signoff run --only bench` runs the main bench alone, and the scan-enable bench runs in the coverage and mutant checks. It ends with a line `N passed, N failed`. On clean clones of 3b2b2d8 and of the head of main with an empty HOME it took about 13 minutes beside the layout runs (8 passed, 0 failed).
+The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. The bench has twelve runs, one per case in `tests/cases/`, among them `config_order` (an entry write followed 4 to 12 cycles later by a template or counter write of the same pipe, whose outcomes must keep the pipe's order) and `reset` (which ends with a template write cut by a reset 1 to 24 cycles after its frame), and the scan-enable bench cuts template writes with one-cycle and three-cycle `scan_en` pulses in the same way. `signoff run --only bench` runs the main bench alone, and the scan-enable bench runs in the coverage and mutant checks. It ends with a line `N passed, N failed`. On clean clones of 3b2b2d8 and 83f3802 with an empty HOME it took 13 and 20 minutes (8 passed, 0 failed).
 
 Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), `make budget-report-fails` (15 bad inputs, among them a final budget short of a copy with no pending row, the same in the shift mode, and a missing hold run at SS or shift hold run at FF, and 2 good ones), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). On run r40 (record r40_rebuild), `make scan-sim` passed all 48 chains, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization, with the IR sum of both levels at 2.30% VDD and 1.95% VSS), `make flat-timing` passed all six runs, and the four-state reset check passed and rejected a 200-cycle reset. `make views` built every hand-off view from r40's databases, `make check-views` passed all 13 items, with the partition's Liberty views within 1.1 ps of the routed partition on the port arcs checked, and `make check-views-fails` rejected all 16 bad views. `make budget-report-fails` ran on its cases (17 of 17 as expected), `make check-targets-fails` gave 28 of 28 cases as expected and `make scan-sim-fails` rejected a cut chain. The flat timing script's bad inputs were not run on r40, and were last run on earlier databases.
 
