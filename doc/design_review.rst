@@ -83,7 +83,7 @@ The head of main is run r40, rebuilt after release 1.0 (run r39, commit 1217c4e)
 Review of the mended configuration decoder
 ------------------------------------------
 
-After release 1.0 the configuration decoder was changed (a seven-cycle queue for template and counter writes, and a later copy write that has no reset and waits out ``scan_en``), and ``scan_en`` was timed in scan shift. That change was read once more from the requirements, the plan and the interface alone, working commands, reads, resets and ``scan_en`` through it cycle by cycle. The command rates, the queue depth, the order of one pipe's commands and a reset in each cycle of a command's life gave no fault. The three findings below did. DR-15 and DR-16 changed the plan, and DR-14 is open.
+After release 1.0 the configuration decoder was changed (a seven-cycle queue for template and counter writes, and a later copy write that has no reset and waits out ``scan_en``), and ``scan_en`` was timed in scan shift. That change was read once more from the requirements, the plan and the interface alone, working commands, reads, resets and ``scan_en`` through it cycle by cycle. The command rates, the queue depth, the order of one pipe's commands and a reset in each cycle of a command's life gave no fault. The three findings DR-14 to DR-16 below did, and a later reading of the decoder found DR-17. DR-15 and DR-16 changed the plan, and DR-14 and DR-17 changed the interface's Scan enable rule.
 
 .. list-table::
    :header-rows: 1
@@ -97,15 +97,20 @@ After release 1.0 the configuration decoder was changed (a seven-cycle queue for
    * - DR-14
      - In the netlist every register shifts while ``scan_en`` is high, the later copy flags and the write register too. In the first cycle after ``scan_en`` falls they write shifted data into the copies that their shifted flags select, even with ``rst_n`` held low, and the queue's last stage can write all four copies when the spine's shifted reset register reads as released. That breaks the interface's rule that templates keep their contents through a shift and the reset after it. Release 1.0 had the same fault through its pending flags.
      - serious
-     - Open. It needs those registers kept out of the scan chains and held while ``scan_en`` is high, or a rule in the interface that templates are written again after a shift, and either needs a new layout of the top, which run r40 does not have.
-     - none yet: no bench shifts a netlist
+     - Closed by a rule in the interface: a shift of any length leaves every template undefined, so after the reset that follows it every template is written again before a session names its tunnel. ``scan_en`` changes only while ``clk`` runs at the shift period, so it never meets traffic in functional operation. The registers stay in the chains and the layout does not change.
+     - the scan-enable bench, which resets after every ``scan_en`` window and pulse, writes every template again and checks the frames; no bench shifts a netlist
    * - DR-15
      - A template write in cycle W is deferred on pipe 3, which reads its copy in W and again in W + 4, and ``scan_en`` is high from W + 1 to W + 3. The later copy write and pipe 3's read then meet in W + 4, and the plan did not say which one wins. If the read won and the write were dropped, copy 3 would keep the old word through the reset that must follow.
      - minor
-     - The decoder keeps the later write pending while its pipe reads the copy or ``scan_en`` is high (``rtl/lac_config.sv``), so it is written in W + 5, and the plan now says so.
-     - the scan-enable bench's laps with a three-cycle ``scan_en`` pulse
+     - The decoder keeps the later write pending while its pipe reads the copy or ``scan_en`` is high (``rtl/lac_config.sv``), so it is written in W + 5, and the plan says so. Since DR-14 a shift leaves every template undefined, so the case breaks no rule.
+     - the scan-enable bench's laps with a three-cycle ``scan_en`` pulse, which check the frames after the reset and the rewrite of every template
    * - DR-16
      - The top gives its scan shift inputs and outputs 4 ns at its own ports, and the partition gave its ports the same 4 ns, which leaves out the top's wire, its scan enable tree and the partition's later clock. In flat timing of run r40 the worst copy sees ``scan_en`` at 4.59 ns, ``scan_in`` at 4.13 ns, ``rx_data`` at 4.09 ns, ``scan_out`` at 4.10 ns and ``tx_data`` at 4.06 ns at SS.
      - minor
      - The partition's shift budgets are now 4.2 ns at every port and 4.7 ns at ``scan_en``, and ``rx_*`` keeps its functional minimum of -35 ps. The ``req_*`` minimum is short in shift as it is in ``func`` and stands in the pending list.
      - ``make flat-timing`` in ``shift`` and ``make budget-report`` with its shift rows, run r40, and the partition's sign-off in ``shift``
+   * - DR-17
+     - Pipe 0 sends a template write of tunnel T1 and pipe 1 one of T2, both from cycle 0, and the spine takes them in cycles 7 and 9. Pipes 0, 1 and 3 read their copies in cycle 15, when T1 is written, so those three copies wait, and ``scan_en`` is high in cycle 16 alone. The write of T2 leaves the queue in cycle 16 and loads the write register, which the waiting copies then write, so after the reset T1 is new only in copy 2 and T2 is new in copies 0, 1 and 3. With a counter write of T2 in place of the second template write, the three copies take the counter command's 32 data bytes as T2's template. That broke the interface's rule that a command cut by ``scan_en`` takes effect or is lost in all four copies alike.
+     - serious
+     - Closed by the rule of DR-14, which leaves every template undefined after a shift. Loading the write register only while ``scan_en`` is low would remove this case in the RTL, but not DR-14 in the netlist, so the RTL was not changed.
+     - the scan-enable bench's laps with two queued commands, cut by ``scan_en`` pulses of one to three cycles, which check the frames after the reset and the rewrite of every template

@@ -3,7 +3,7 @@ Orache-LAC integration notes
 
 Orache-LAC is one L2TP access concentrator engine of the BNG ASIC. It is delivered as the hardened block ``orache_lac`` in ASAP7 at 1.125 GHz, with four copies of the pipe partition ``lac_pipe`` stacked north to south around a spine of top-level logic, and it runs on the single clock ``clk``. Ingress from the MAC cluster enters on the west edge, and egress toward the traffic manager leaves on the east edge. The behaviour at the ports is given in the Orache-LAC interface, and the structure, floorplan and budgets in the Orache-LAC plan.
 
-These notes describe the head of main, run r40. It has a mended configuration decoder, which keeps a pipe's commands in the order of its frames and the four template copies equal through a reset or a ``scan_en`` pulse, and it times ``scan_en`` in the shift mode. Neither level is signed off, and both miss only what the pending list gives. The partition's full sign-off ends SIGNOFF OPEN on its die-area goal alone. The top's ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition. Flat timing of both levels together passes in both modes at SS and FF. Every open item is given under Known misses and estimates.
+These notes describe the head of main, run r40. It has a mended configuration decoder, which keeps a pipe's commands in the order of its frames and the four template copies equal through a reset, and it times ``scan_en`` in the shift mode. Neither level is signed off, and both miss only what the pending list gives. The partition's full sign-off ends SIGNOFF OPEN on its die-area goal alone. The top's ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition. Flat timing of both levels together passes in both modes at SS and FF. Every open item is given under Known misses and estimates.
 
 Release 1.0, at commit 1217c4e, was built by run r39 with the decoder as it was before the mend. Its sign-offs end on the same open items, and ``signoff run --release`` fails at both levels on them.
 
@@ -277,7 +277,7 @@ Scan
      - 8
      - 32 to 39
 
-That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r38). ``make scan-sim`` passed all 48 chains of the routed partition and top of run r38.
+That is 40 chains at the top. They use mux-D flops and are stitched by placement. The spine's chains run in bands of rows that start and end near their pins on the west edge, because ``scan_out`` is also timed in ``func``. ``scan_en`` is low in functional mode. While it is high every clock gate is open and every SRAM is disabled. A shift leaves every template undefined, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes, and write every template again before a session names its tunnel. Only the functional and scan shift modes are timed, so at-speed capture is not constrained, and the block contains no memory test logic. The partition holds 5,114 registers (run r38). ``make scan-sim`` passed all 48 chains of the routed partition and top of run r38.
 
 Spine links
 -----------

@@ -362,12 +362,12 @@ Reset
 
 In the first three cycles in which ``rst_n`` is low, egress goes on as scheduled. Every output is undefined before the first reset.
 
-A reset clears every session entry to invalid (it walks the 256 sets while ``rst_n`` is low, which sets the minimum length), sets every Ns counter to 0, empties the held configuration commands and discards every frame in flight. A frame whose egress had begun is cut without ``tx_eop``. Templates keep their contents, which are unknown after power-up, so write a tunnel's template before any session names it. A reset in mid-traffic is allowed in any cycle. A command whose configuration frame starts 24 cycles or more before ``rst_n`` falls has taken effect. A later one either takes effect or is lost, and a template write then changes all four copies or none. Beats that arrive before cycle R + 2 are ignored, and a frame may start in exactly cycle R + 2. A frame whose first beat came before cycle R + 2 is not accepted at all, so its beats from cycle R + 2 on belong to no frame and nothing leaves for them.
+A reset clears every session entry to invalid (it walks the 256 sets while ``rst_n`` is low, which sets the minimum length), sets every Ns counter to 0, empties the held configuration commands and discards every frame in flight. A frame whose egress had begun is cut without ``tx_eop``. Templates keep their contents through a reset, but are unknown after power-up and after a shift, so write a tunnel's template before any session names it. A reset in mid-traffic is allowed in any cycle. A command whose configuration frame starts 24 cycles or more before ``rst_n`` falls has taken effect. A later one either takes effect or is lost, and a template write then changes all four copies or none. No command from a frame that started before the reset takes effect from cycle R on. Beats that arrive before cycle R + 2 are ignored, and a frame may start in exactly cycle R + 2. A frame whose first beat came before cycle R + 2 is not accepted at all, so its beats from cycle R + 2 on belong to no frame and nothing leaves for them.
 
 Scan enable
 -----------
 
-``scan_en`` is low in functional operation. It changes only while ``clk`` runs at the shift period of 10 ns, and then within the first 4 ns after a rising edge of ``clk``, counted as the Orache-LAC integration notes count the delays of every input in scan shift. While it is high, no SRAM is read or written, because every macro's chip enable and write enable are gated with it, so a scan shift never changes a table. A command whose configuration frame starts 24 cycles or more before ``scan_en`` rises has taken effect. A later one either takes effect or is lost, in all four template copies alike. Configuration commands held or arriving while ``scan_en`` is high are lost, and frames in flight leave with undefined contents. In the netlist every register shifts while ``scan_en`` is high, so after a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes. Templates keep their contents through the shift and the reset.
+``scan_en`` is low in functional operation. It changes only while ``clk`` runs at the shift period of 10 ns, and then within the first 4 ns after a rising edge of ``clk``, counted as the Orache-LAC integration notes count the delays of every input in scan shift. While it is high, no SRAM is read or written, because every macro's chip enable and write enable are gated with it, and in the netlist every register shifts. A shift of any length, one cycle included, therefore ends functional operation. Frames in flight leave with undefined contents, configuration commands in flight are lost or write undefined data, and every template is undefined afterwards, as after power-up. After a shift, hold ``rst_n`` low for its 260 cycles with ``scan_en`` low before traffic resumes, and write a tunnel's template again before any session names that tunnel.
 
 Pipe partition ports
 --------------------

@@ -109,7 +109,7 @@ Spine
      - ``lac_clock_gate``
      - wrapper of ``ICGx1_ASAP7_75t_R``, usable at both levels
 
-The configuration decoder takes one held command every two cycles. A session entry write leaves on the target pipe's response link in the next cycle that carries no response, and the pipe's lookup writes it in the next cycle without a session read, so it reaches frames from one or two cycles after it is taken. A frame reads its template copy and the Ns file in its cycle 8, so a template or counter write made at once would reach frames that started up to six cycles before it was taken. It therefore waits seven cycles in a four-entry queue before it writes, and then reaches frames from the cycle after it was taken, never ahead of an entry write that its pipe sent earlier. A write leaves its slot seven cycles after its take, and takes are at least two cycles apart, so at most four writes wait at once and the slots are used in turn without a full check. A template copy whose pipe reads it in the write cycle is written in the next cycle in which that pipe does not read it and ``scan_en`` is low. That second write has no reset and waits while ``scan_en`` is high, so a reset or a shift never leaves the four copies different.
+The configuration decoder takes one held command every two cycles. A session entry write leaves on the target pipe's response link in the next cycle that carries no response, and the pipe's lookup writes it in the next cycle without a session read, so it reaches frames from one or two cycles after it is taken. A frame reads its template copy and the Ns file in its cycle 8, so a template or counter write made at once would reach frames that started up to six cycles before it was taken. It therefore waits seven cycles in a four-entry queue before it writes, and then reaches frames from the cycle after it was taken, never ahead of an entry write that its pipe sent earlier. A write leaves its slot seven cycles after its take, and takes are at least two cycles apart, so at most four writes wait at once and the slots are used in turn without a full check. A template copy whose pipe reads it in the write cycle is written in the next cycle in which that pipe does not read it and ``scan_en`` is low. That second write has no reset, so a reset never leaves the four copies different. A shift leaves every template undefined, as the Orache-LAC interface states under Scan enable, because in the netlist it fills the decoder's queue, write register and later-copy flags with shifted data, which can write a copy in the cycles after ``scan_en`` falls.
 
 The Ns file reads, advances and writes back up to four counters in one cycle. Same-cycle requests of one tunnel get consecutive numbers in pipe order, and the counter advances by their count. This loop (counter flop, 64-to-1 read, prefix count, add, write select, counter flop) cannot be pipelined, so it is the first path to write and to time.
 

@@ -251,8 +251,8 @@ module lac_config #(
   // Move the oldest write to the write register
   // One data register feeds all four template copies, so the hold buffers that
   // the SRAM inputs need are placed once, ahead of the fan-out. It loads through
-  // an enable rather than a clock gate, so that it keeps its word while scan_en
-  // is high and a write cut by the shift can finish after it.
+  // an enable rather than a clock gate, because scan_en opens every clock gate
+  // and a copy written later still needs the word.
   logic [255:0] write_data;
   logic [5:0]   write_tunnel;
   logic         template_start;
@@ -284,9 +284,9 @@ module lac_config #(
 
   // Write each template copy unless its pipe reads it this cycle
   // A copy whose pipe reads in the first cycle is written in a later one. Those
-  // copies have no reset and wait out scan_en, so that a reset or a shift after
-  // the first cycle never leaves the copies different. A reset or a shift in
-  // the first cycle writes no copy.
+  // copies have no reset, so that a reset after the first cycle never leaves the
+  // copies different, and they wait while scan_en blocks the wrappers. A reset
+  // or scan_en in the first cycle writes no copy.
   assign template_first = template_start && rst_n && !scan_en;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 r40: both levels rebuilt on the mended configuration decoder
 ============================================================
 
-Run r40 rebuilds both levels from an empty build folder after two changes to release 1.0. The configuration decoder now delays template and counter writes by seven cycles and never leaves the template copies different after a reset or a shift (commits 0ca7b68 and 8b54647), and ``scan_en`` is timed in the shift mode with no constant on it (commit 93ecb0b). The partition was built with ``make gds top-views THREADS=8`` at commit 7109335, whose partition inputs are those of every later commit of this run (the partition's synthesis was repeated at 0786115 and gave the same netlist byte for byte). The top was started with ``make top-gds`` at 0786115 on that partition.
+Run r40 rebuilds both levels from an empty build folder after two changes to release 1.0. The configuration decoder now delays template and counter writes by seven cycles and never leaves the template copies different after a reset (commits 0ca7b68 and 8b54647), and ``scan_en`` is timed in the shift mode with no constant on it (commit 93ecb0b). The partition was built with ``make gds top-views THREADS=8`` at commit 7109335, whose partition inputs are those of every later commit of this run (the partition's synthesis was repeated at 0786115 and gave the same netlist byte for byte). The top was started with ``make top-gds`` at 0786115 on that partition.
 
 .. image:: r40_lac_pipe_final.png
    :width: 700

@@ -9,10 +9,13 @@ module orache_lac_scan_tb;
   localparam int RESET_CYCLES = 260;
   localparam int LATENCY = 18;
   localparam int SETTLE_CYCLES = 40;
-  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int WATCHDOG_CYCLES = 100000;
+  localparam int TUNNELS = 8;
   localparam int CUT_OFFSETS = 24;
   localparam int CUT_LAPS = 2;
   localparam int LONG_PULSE = 3;
+  localparam int QUEUED_FIRST = 14;
+  localparam int QUEUED_LAST = 18;
 
   // Ports
   logic clk = 1'b0;
@@ -102,14 +105,9 @@ module orache_lac_scan_tb;
   bit pending [PIPES];
   int start_cycle [PIPES];
 
-  // Second frame that a pipe may send instead, and which of the two it sent
-  byte unsigned other [PIPES][$];
-  bit has_other [PIPES];
-  int sent_other [PIPES];
-
   // Engine state as the bench expects it
-  logic [255:0] templates [8];
-  logic [15:0] counters [8];
+  logic [255:0] templates [TUNNELS];
+  logic [15:0] counters [TUNNELS];
   logic [47:0] key_mac [PIPES][KEYS];
   logic [15:0] key_session [PIPES][KEYS];
   logic [9:0] key_index [PIPES][KEYS];
@@ -199,23 +197,17 @@ module orache_lac_scan_tb;
       else if (value != 8'd0) report(pipe, $sformatf("byte %0d past tx_bytes is %02h", i, value));
     end
     if (tx_eop[pipe]) begin
-      sent_other[pipe] = 0;
-      if (has_other[pipe] && got[pipe] != want[pipe] && got[pipe] == other[pipe]) begin
-        sent_other[pipe] = 1;
-      end else if (got[pipe].size() != want[pipe].size()) begin
+      if (got[pipe].size() != want[pipe].size()) begin
         report(pipe, $sformatf("frame of %0d bytes, expected %0d", got[pipe].size(), want[pipe].size()));
-        sent_other[pipe] = 2;
       end else begin
         for (int i = 0; i < want[pipe].size(); i++) begin
           if (got[pipe][i] != want[pipe][i]) begin
             report(pipe, $sformatf("byte %0d is %02h, expected %02h", i, got[pipe][i], want[pipe][i]));
-            sent_other[pipe] = 2;
             break;
           end
         end
       end
       pending[pipe] = 1'b0;
-      has_other[pipe] = 1'b0;
       frames_checked++;
     end
   endtask
@@ -366,10 +358,8 @@ module orache_lac_scan_tb;
     for (int i = 20; i < 20 + payload; i++) output_frame.push_back(frame[i]);
   endtask
 
-  // Session frame and its expected egress. With two_templates set, a hit may also leave
-  // built from other_template.
-  task automatic send_session(input int pipe, input int k, input int payload, input int padding,
-                              input bit two_templates = 1'b0, input logic [255:0] other_template = '0);
+  // Session frame and its expected egress
+  task automatic send_session(input int pipe, input int k, input int payload, input int padding);
     byte unsigned frame[$];
     byte unsigned output_frame[$];
     int tunnel;
@@ -379,11 +369,6 @@ module orache_lac_scan_tb;
     if (key_valid[pipe][k]) begin
       tunnel = int'(key_tunnel[pipe][k]);
       encapsulate(frame, pipe, k, payload, templates[tunnel], counters[tunnel], output_frame);
-      if (two_templates) begin
-        other[pipe].delete();
-        encapsulate(frame, pipe, k, payload, other_template, counters[tunnel], other[pipe]);
-        has_other[pipe] = 1'b1;
-      end
       counters[tunnel]++;
     end else begin
       output_frame = frame;
@@ -407,63 +392,82 @@ module orache_lac_scan_tb;
   endtask
 
   // Send one frame of every key on its own pipe and wait for them to leave
-  task automatic probe(input string label);
+  task automatic send_keys(input string label);
     for (int k = 0; k < KEYS; k++) begin
       for (int pipe = 0; pipe < PIPES; pipe++) send_session(pipe, k, $urandom_range(120, 40), $urandom_range(9, 0));
       wait_cycles(SETTLE_CYCLES);
       for (int pipe = 0; pipe < PIPES; pipe++)
         if (pending[pipe]) fail_now($sformatf("%s: pipe %0d sent no frame for key %0d", label, pipe, k));
     end
+  endtask
+
+  task automatic probe(input string label);
+    send_keys(label);
     $display("cycle %0d: %s, %0d frames checked, %0d mismatches", edges, label, frames_checked, mismatches);
   endtask
 
-  // Write every object that the scan window tests, on rotating pipes
-  task automatic write_all(input int via, input int tunnel_a, input int tunnel_b, input bit counter);
-    write_template(via % PIPES, tunnel_a, templates[tunnel_a]);
-    if (counter) write_counter((via + 1) % PIPES, tunnel_b, counters[tunnel_b]);
-    wait_cycles(12);
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      for (int k = 0; k < KEYS; k++) begin
-        write_entry((via + pipe + k) % PIPES, pipe, k, key_valid[pipe][k]);
-        wait_cycles(3);
-      end
-    end
-  endtask
-
-  function automatic string word_name(input int sent);
-    return sent == 0 ? "new" : sent == 1 ? "old" : "wrong";
-  endfunction
-
   // Write the session entries of every pipe as the bench holds them, 12 cycles apart on each pipe
-  task automatic write_entries();
+  task automatic write_entries(input int via);
     for (int k = 0; k < KEYS; k++) begin
-      for (int pipe = 0; pipe < PIPES; pipe++) write_entry((pipe + k) % PIPES, pipe, k, key_valid[pipe][k]);
+      for (int pipe = 0; pipe < PIPES; pipe++) write_entry((via + pipe + k) % PIPES, pipe, k, key_valid[pipe][k]);
       wait_cycles(12);
     end
     wait_cycles(SETTLE_CYCLES);
   endtask
 
+  // Write one template, one counter and every entry, on rotating pipes
+  task automatic write_all(input int via, input int tunnel_a, input logic [255:0] template_word,
+                           input int tunnel_b, input logic [15:0] counter_value);
+    write_template(via % PIPES, tunnel_a, template_word);
+    write_counter((via + 1) % PIPES, tunnel_b, counter_value);
+    wait_cycles(12);
+    write_entries(via);
+  endtask
+
+  // Flip every entry's valid bit and give it a new tunnel and L2TP session ID
+  task automatic change_entries();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int k = 0; k < KEYS; k++) begin
+        key_valid[pipe][k] = !key_valid[pipe][k];
+        key_tunnel[pipe][k] = 6'($urandom_range(TUNNELS - 1, 0));
+        key_l2tp[pipe][k] = 16'($urandom);
+      end
+    end
+  endtask
+
+  // Drop scan_en and reset, checking egress from the fourth reset cycle on
+  task automatic reset_after_shift();
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    wait_cycles(4);
+    for (int pipe = 0; pipe < PIPES; pipe++) pending[pipe] = 1'b0;
+    checking = 1'b1;
+    wait_cycles(RESET_CYCLES - 4);
+    rst_n = 1'b1;
+    wait_cycles(2);
+    for (int t = 0; t < TUNNELS; t++) counters[t] = '0;
+  endtask
+
+  // Write every template in use with a new word, then the entries
+  task automatic rewrite_tables(input int via, input int tunnels[$]);
+    foreach (tunnels[i]) begin
+      templates[tunnels[i]] = random_template();
+      write_template((via + i) % PIPES, tunnels[i], templates[tunnels[i]]);
+      if (i % PIPES == PIPES - 1 || i == tunnels.size() - 1) wait_cycles(12);
+    end
+    write_entries(via);
+  endtask
+
   // Cut a template write by a scan_en pulse of pulse cycles from cycle offset of its frame,
-  // then reset. Hits every four cycles on all pipes read the copies in the cycles around the
-  // write. The writer's own frame leaves a gap in its reads, so one other pipe shares its
-  // phase, and the phase that no pipe reads in is 3 in the first lap and 1 in the second.
-  // A three-cycle pulse that starts in the cycle after the first write cycle ends just
-  // before the next read of a copy deferred there, so that copy waits once more after
-  // scan_en falls.
+  // then reset and write the tables again. Hits every four cycles on all pipes read the
+  // copies in the cycles around the write. The writer's own frame leaves a gap in its reads,
+  // so one other pipe shares its phase, and the phase that no pipe reads in is 3 in the
+  // first lap and 1 in the second. The pulses run on the functional clock, although scan_en
+  // changes only at the shift period, because the RTL counts cycles and not time.
   task automatic cut_template_write(input int tunnel, input int writer, input int offset, input int lap,
-                                    input int pulse);
-    logic [255:0] old_word;
-    logic [255:0] new_word;
+                                    input int pulse, input int in_use[$]);
     int phase [PIPES];
     int next_phase;
-    bit same;
-
-    // Write the template again, so that its old word is known
-    templates[tunnel] = random_template();
-    write_template(writer, tunnel, templates[tunnel]);
-    wait_cycles(SETTLE_CYCLES);
-    old_word = templates[tunnel];
-    new_word = random_template();
 
     phase[writer] = 0;
     next_phase = 0;
@@ -479,7 +483,7 @@ module orache_lac_scan_tb;
     for (int cycle = -8; cycle <= offset; cycle++) begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         if ((cycle - phase[pipe] + 8) % 4 != 0) continue;
-        if (pipe == writer && cycle == 0) write_template(writer, tunnel, new_word);
+        if (pipe == writer && cycle == 0) write_template(writer, tunnel, random_template());
         else send_unchecked(pipe, 0);
       end
       if (cycle == offset) begin
@@ -490,32 +494,45 @@ module orache_lac_scan_tb;
     end
     repeat (pulse - 1) @(posedge clk);
     @(negedge clk);
-    scan_en = 1'b0;
-    rst_n = 1'b0;
-    wait_cycles(RESET_CYCLES);
-    rst_n = 1'b1;
-    wait_cycles(2);
+    reset_after_shift();
 
-    // Write the entries again, counters restart from 0
-    for (int pipe = 0; pipe < PIPES; pipe++) pending[pipe] = 1'b0;
-    for (int t = 0; t < 8; t++) counters[t] = '0;
-    checking = 1'b1;
-    write_entries();
+    rewrite_tables(writer, in_use);
+    send_keys($sformatf("template write from pipe %0d cut at cycle %0d", writer, offset));
+  endtask
 
-    // Every copy must hold the new word, or every copy the old one
-    templates[tunnel] = new_word;
-    for (int pipe = 0; pipe < PIPES; pipe++) send_session(pipe, 0, $urandom_range(120, 40), $urandom_range(9, 0), 1'b1, old_word);
-    wait_cycles(SETTLE_CYCLES);
-    same = 1'b1;
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      if (pending[pipe]) fail_now($sformatf("pipe %0d sent no frame after the cut template write", pipe));
-      if (sent_other[pipe] != sent_other[0]) same = 1'b0;
+  // Queue a template write of tunnel first on pipe 0 and a template or counter write of
+  // tunnel second on pipe 1, both frames in cycle 0, so the spine takes them in cycles 7
+  // and 9. Hits of key 2 on pipes 0, 1 and 3 start in cycle 7 and read their copies in
+  // the first write's cycle. Cut both by scan_en in cycle offset, then reset and write
+  // the tables again.
+  task automatic cut_queued_writes(input int first, input int second, input int offset, input bit counter,
+                                   input int in_use[$]);
+    string kind;
+    kind = counter ? "counter" : "template";
+    checking = 1'b0;
+    @(posedge clk);
+    for (int cycle = 0; cycle <= offset; cycle++) begin
+      if (cycle == 0) begin
+        write_template(0, first, random_template());
+        if (counter) write_counter(1, second, 16'($urandom_range(65535, 1)));
+        else write_template(1, second, random_template());
+      end
+      if (cycle == 7) begin
+        send_unchecked(0, 2);
+        send_unchecked(1, 2);
+        send_unchecked(3, 2);
+      end
+      if (cycle == offset) begin
+        @(negedge clk);
+        scan_en = 1'b1;
+      end
+      @(posedge clk);
     end
-    if (!same)
-      report(0, $sformatf("template write from pipe %0d cut by scan_en %0d cycles later: pipes 0 to 3 sent the %s, %s, %s and %s word",
-                          writer, offset, word_name(sent_other[0]), word_name(sent_other[1]),
-                          word_name(sent_other[2]), word_name(sent_other[3])));
-    templates[tunnel] = sent_other[0] == 1 ? old_word : new_word;
+    @(negedge clk);
+    reset_after_shift();
+
+    rewrite_tables(offset, in_use);
+    send_keys($sformatf("%s write of tunnel %0d queued behind tunnel %0d, cut at cycle %0d", kind, second, first, offset));
   endtask
 
   // Main sequence
@@ -523,20 +540,13 @@ module orache_lac_scan_tb;
     int tunnel_a;
     int tunnel_b;
     int cut_tunnel;
-    bit scan_counter;
-    logic [255:0] old_template;
-    bit old_valid [PIPES][KEYS];
-    logic [5:0] old_tunnel [PIPES][KEYS];
-    logic [15:0] old_l2tp [PIPES][KEYS];
+    int all_tunnels [$];
+    int queued [$];
+    string kind;
 
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-
-    // A counter write in the scan window (+scan_counter) must still take effect. It is
-    // lost on this RTL, whose command registers load in every cycle while scan_en is high.
-    scan_counter = $test$plusargs("scan_counter");
-    $display("scan enable test, seed %0d, period %0.4f ns%s", seed, period_ns,
-             scan_counter ? ", counter write in the scan window" : "");
+    $display("scan enable test, seed %0d, period %0.4f ns", seed, period_ns);
 
     // Reset from power-up
     wait_cycles(3);
@@ -549,7 +559,7 @@ module orache_lac_scan_tb;
     $display("cycle %0d: reset done", edges);
 
     // Load tunnels 0 to 7, then three entries a pipe with the last one invalid
-    for (int tunnel = 0; tunnel < 8; tunnel++) begin
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) begin
       templates[tunnel] = random_template();
       counters[tunnel] = 16'($urandom);
       write_template(tunnel % PIPES, tunnel, templates[tunnel]);
@@ -562,77 +572,57 @@ module orache_lac_scan_tb;
         key_session[pipe][k] = 16'($urandom);
         key_index[pipe][k] = {crc8(key_of(pipe, k)), 2'(k + pipe)};
         key_valid[pipe][k] = k != KEYS - 1;
-        key_tunnel[pipe][k] = 6'($urandom_range(7, 0));
+        key_tunnel[pipe][k] = 6'($urandom_range(TUNNELS - 1, 0));
         key_l2tp[pipe][k] = 16'($urandom);
       end
     end
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      for (int k = 0; k < KEYS; k++) begin
-        write_entry((pipe + k) % PIPES, pipe, k, key_valid[pipe][k]);
-        wait_cycles(3);
-      end
-    end
-    wait_cycles(SETTLE_CYCLES);
+    write_entries(0);
     probe("tables loaded");
 
-    // Change every object while scan_en is high
+    // Send commands while scan_en is high, with frames in flight as it rises and falls
     tunnel_a = int'(key_tunnel[0][0]);
     tunnel_b = int'(key_tunnel[1][0]);
-    old_template = templates[tunnel_a];
-    old_valid = key_valid;
-    old_tunnel = key_tunnel;
-    old_l2tp = key_l2tp;
-    templates[tunnel_a] = random_template();
-    if (scan_counter) counters[tunnel_b] = 16'($urandom);
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      for (int k = 0; k < KEYS; k++) begin
-        key_valid[pipe][k] = !key_valid[pipe][k];
-        key_tunnel[pipe][k] = 6'($urandom_range(7, 0));
-        key_l2tp[pipe][k] = 16'($urandom);
-      end
-    end
-    wait_cycles(SETTLE_CYCLES);
+    change_entries();
+    checking = 1'b0;
+    for (int pipe = 0; pipe < PIPES; pipe++) send_unchecked(pipe, pipe % KEYS);
+    wait_cycles(8);
     scan_en = 1'b1;
-    $display("cycle %0d: scan_en high, writing the tunnel %0d template and %0d session entries",
-             edges, tunnel_a, PIPES * KEYS);
+    $display("cycle %0d: scan_en high, writing the tunnel %0d template, the tunnel %0d counter and %0d session entries",
+             edges, tunnel_a, tunnel_b, PIPES * KEYS);
     wait_cycles(4);
-    write_all(1, tunnel_a, tunnel_b, scan_counter);
-    wait_cycles(SETTLE_CYCLES);
-    scan_en = 1'b0;
-    $display("cycle %0d: scan_en low", edges);
-    wait_cycles(4);
+    write_all(1, tunnel_a, random_template(), tunnel_b, 16'($urandom));
+    for (int pipe = 0; pipe < PIPES; pipe++) send_unchecked(pipe, pipe % KEYS);
+    wait_cycles(8);
+    $display("cycle %0d: scan_en low, reset", edges);
+    reset_after_shift();
 
-    // Templates and entries keep their old values, a counter write takes effect
-    templates[tunnel_a] = old_template;
-    key_valid = old_valid;
-    key_tunnel = old_tunnel;
-    key_l2tp = old_l2tp;
-    probe("after the scan window");
+    // Write every table again, counters restart from 0
+    for (int tunnel = 0; tunnel < TUNNELS; tunnel++) all_tunnels.push_back(tunnel);
+    change_entries();
+    rewrite_tables(1, all_tunnels);
+    probe("after the scan window, reset and rewrite");
 
     // The same writes with scan_en low must take effect
+    change_entries();
     templates[tunnel_a] = random_template();
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      for (int k = 0; k < KEYS; k++) begin
-        key_valid[pipe][k] = !key_valid[pipe][k];
-        key_tunnel[pipe][k] = 6'($urandom_range(7, 0));
-        key_l2tp[pipe][k] = 16'($urandom);
-      end
-    end
     counters[tunnel_b] = 16'($urandom);
-    write_all(2, tunnel_a, tunnel_b, 1'b1);
-    wait_cycles(SETTLE_CYCLES);
+    write_all(2, tunnel_a, templates[tunnel_a], tunnel_b, counters[tunnel_b]);
     probe("after the same writes in functional mode");
 
     // Template writes cut by scan_en in every cycle of their window, from every pipe
+    // Key 0 of every pipe names the cut tunnel and keys 1 and 2 the other seven, so that
+    // the frames after each rewrite read every template.
     cut_tunnel = int'(key_tunnel[0][0]);
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       key_tunnel[pipe][0] = 6'(cut_tunnel);
-      key_valid[pipe][0] = 1'b1;
+      key_tunnel[pipe][1] = 6'((cut_tunnel + 1 + pipe) % TUNNELS);
+      key_tunnel[pipe][2] = 6'((cut_tunnel + 5 + pipe) % TUNNELS);
+      for (int k = 0; k < KEYS; k++) key_valid[pipe][k] = 1'b1;
     end
-    write_entries();
+    write_entries(0);
     for (int lap = 0; lap < CUT_LAPS; lap++) begin
       for (int offset = 1; offset <= CUT_OFFSETS; offset++)
-        cut_template_write(cut_tunnel, (offset + 2 * lap) % PIPES, offset, lap, 1);
+        cut_template_write(cut_tunnel, (offset + 2 * lap) % PIPES, offset, lap, 1, all_tunnels);
       $display("cycle %0d: tunnel %0d template writes cut by scan_en, lap %0d, %0d frames checked, %0d mismatches",
                edges, cut_tunnel, lap, frames_checked, mismatches);
     end
@@ -640,13 +630,29 @@ module orache_lac_scan_tb;
     // Cut them again by a longer pulse
     for (int lap = 0; lap < CUT_LAPS; lap++) begin
       for (int offset = 1; offset <= CUT_OFFSETS; offset++)
-        cut_template_write(cut_tunnel, (offset + 2 * lap) % PIPES, offset, lap, LONG_PULSE);
+        cut_template_write(cut_tunnel, (offset + 2 * lap) % PIPES, offset, lap, LONG_PULSE, all_tunnels);
       $display("cycle %0d: tunnel %0d template writes cut by scan_en for %0d cycles, lap %0d, %0d frames checked, %0d mismatches",
                edges, cut_tunnel, LONG_PULSE, lap, frames_checked, mismatches);
     end
 
+    // Point keys 0, 1 and 2 at three tunnels, key 2 of pipe 2 at a fourth, then cut two queued writes
+    for (int i = 0; i < 4; i++) queued.push_back((cut_tunnel + i) % TUNNELS);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int k = 0; k < KEYS; k++) key_tunnel[pipe][k] = 6'(queued[k]);
+    end
+    key_tunnel[2][2] = 6'(queued[3]);
+    write_entries(0);
+    for (int counter = 0; counter < 2; counter++) begin
+      kind = counter != 0 ? "counter" : "template";
+      for (int offset = QUEUED_FIRST; offset <= QUEUED_LAST; offset++)
+        cut_queued_writes(queued[0], queued[1], offset, 1'(counter), queued);
+      $display("cycle %0d: tunnel %0d template and tunnel %0d %s writes cut by scan_en, %0d frames checked, %0d mismatches",
+               edges, queued[0], queued[1], kind, frames_checked, mismatches);
+    end
+
     // Final checks
-    if (frames_checked != 3 * PIPES * KEYS + 2 * CUT_LAPS * CUT_OFFSETS * PIPES) fail_now($sformatf("%0d frames checked", frames_checked));
+    if (frames_checked != (3 + 2 * CUT_LAPS * CUT_OFFSETS + 2 * (QUEUED_LAST - QUEUED_FIRST + 1)) * PIPES * KEYS)
+      fail_now($sformatf("%0d frames checked", frames_checked));
     if (mismatches != 0) fail_now($sformatf("%0d mismatches", mismatches));
     $display("BENCH PASS");
     $finish;

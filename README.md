@@ -2,7 +2,7 @@
 
 Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE session frames from the MAC cluster on four 256-bit ingress buses, looks each one up by its session key, strips the Ethernet and PPPoE headers and sends the PPP frame toward the LNS inside outer Ethernet, IPv4, UDP and L2TP headers with a per-tunnel sequence number (Ns), on four 512-bit egress buses. Misses, discovery frames and every other frame leave unchanged. It is built in ASAP7 at 1.125 GHz as one hardened pipe partition (`lac_pipe`) placed four times around a spine of top-level logic (`orache_lac`), with 36 SRAM macros.
 
-The head of main is run r40, which rebuilt both levels after release 1.0 with a mended configuration decoder and with `scan_en` timed in the shift mode. A pipe's template and counter writes now take effect in the order of its frames, and a template write leaves the four copies equal whatever a reset or a `scan_en` pulse does in the RTL. Run r40 is not signed off. The partition `lac_pipe` ends SIGNOFF OPEN on its die-area goal alone, with its 28 other checks passing, setup by +5.8 ps at SS and hold by +0.5 ps at FF. The top `orache_lac` ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, with its 27 other checks passing: setup +10.0 ps, hold +0.4 ps, port skew 32.0 ps, clock slew 39.1 ps, routing, DRC on its sampled windows, LVS and IR drop (1.88%). Flat timing of both levels passes in both modes at SS and FF, by +1.8 ps of setup and +0.4 ps of hold at the least, and the scan simulation, the target check (with the partition's starting utilization open) and the reset check pass. The misses that stop the sign-off are the die areas of both levels and the partition's starting utilization, each missed after three outlines of the partition (runs r14 and r31), and they are listed under Open items with four port budgets that fall short of a copy's flat delay.
+The head of main is run r40, which rebuilt both levels after release 1.0 with a mended configuration decoder and with `scan_en` timed in the shift mode. A pipe's template and counter writes now take effect in the order of its frames, and a template write leaves the four copies equal whatever a reset does. A scan shift of any length leaves every template undefined, so the control plane writes every template again after the reset that must follow it. Run r40 is not signed off. The partition `lac_pipe` ends SIGNOFF OPEN on its die-area goal alone, with its 28 other checks passing, setup by +5.8 ps at SS and hold by +0.5 ps at FF. The top `orache_lac` ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, with its 27 other checks passing: setup +10.0 ps, hold +0.4 ps, port skew 32.0 ps, clock slew 39.1 ps, routing, DRC on its sampled windows, LVS and IR drop (1.88%). Flat timing of both levels passes in both modes at SS and FF, by +1.8 ps of setup and +0.4 ps of hold at the least, and the scan simulation, the target check (with the partition's starting utilization open) and the reset check pass. The misses that stop the sign-off are the die areas of both levels and the partition's starting utilization, each missed after three outlines of the partition (runs r14 and r31), and they are listed under Open items with four port budgets that fall short of a copy's flat delay.
 
 Release 1.0 is declared at commit 1217c4e and was built by run r39, with the decoder as it was before the mend. It is not signed off either: its sign-offs end OPEN on the die-area goals and, at the top, on the level check, and `signoff run --release` fails at both levels on them, because a release admits no open item. Its figures are in the run record r39_release_build.
 
@@ -107,5 +107,4 @@ What is not met yet, and known weaknesses. Each miss of a sign-off check stands 
 - The template write bus does not yet get its hold cells once before it fans out to the four copies.
 - The partition starts at 43% utilization against 53%, and its die area is 23,557 um2 against the 20,000 um2 goal. Three arrangements at 53% overflowed their global route: the register files in the west column and split between west and east (run r14, best 4,110 overflowed edges when rebuilt on aba3ba5), and the SRAM row between two bands (run r31, 11,551). The 84 um SRAMs and the ratio leave 19.68 um of band height for about 570 east-west nets. The top's die, 128,584 um2 against 120,000 um2 (runs r38 to r40), narrows only with the partition.
 - In the partition's r18 and r27 sign-offs, three of its 30 mutants survive: a delay RAM's read enable, a byte-mask constant reached only with `rx_bytes` above 32, and the shifter's header-flag enable (`emit & header_beat`). They were argued unobservable at the ports from the specification, which is reasoning, not a proof. One control mutant survives too: `rst_n` held high for the lookup's `session_stage` shift register (`rtl/lac_lookup.sv` line 52). No frame starts while `rst_n` is low, so the four-bit register shifts in zeros and is empty four cycles into any reset, which lasts at least 256 cycles. It was argued equivalent from the RTL, not proven. The partition's draws of runs r33, r35, r38, r39 and r40 leave the same three and the same control mutant. A fourth, the reset value of `req_tunnel` with bit 1 inverted (`rtl/lac_lookup.sv` line 199), survives the partition's own bench, which is the top bench, because the spine reads `req_tunnel` only with `req_valid`. The partition bench checks that `req_tunnel` is 0 without `req_valid` and kills it, but `signoff run --release` counts only the own bench, so the partition's release score is 86.7% against 85%. Two mutants of the top's draws of r33, r35, r38, r39 and r40 survive: the shifter's header-flag enable in `u_pipe0` (`emit & header_beat`, as above) and the response gate's enable of `u_pipe1` stuck at 1. The spine's response stages hold their last response or session entry between valid responses, and the response register loads both of those anyway, so no top port tells the second apart. The partition bench drives responses with `rsp_valid` low and checks that they are ignored, but that mutant was not in the partition's draw. Both are argued, not proven. An earlier top draw also left the context-lane load (`newest_valid && newest_sop`), for the same reason as the header-flag enable.
-- Design review finding DR-14, open and not tested, because no bench shifts a netlist: in the netlist a shift fills the decoder's later-copy flags (which have no reset), its write register and its queue with shifted data, so in the first cycles after `scan_en` falls a template copy can take a write of shifted data, even with `rst_n` held low, and the queue's last stage can write all four copies when the spine's shifted reset register reads as released. Release 1.0 had the same fault through its pending flags. The interface's rule that templates keep their contents through a shift and the reset after it therefore holds only for shift data that leaves those registers idle. A fix needs those registers out of the scan chains, or a rule that templates are written again after a shift, and a new layout of the top.
 - The scan-enable bench cannot see the SRAM wrappers' own gating, because the spine drops commands while `scan_en` is high before they reach a wrapper.
