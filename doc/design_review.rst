@@ -113,4 +113,4 @@ After release 1.0 the configuration decoder was changed (a seven-cycle queue for
      - Pipe 0 sends a template write of tunnel T1 and pipe 1 one of T2, both from cycle 0, and the spine takes them in cycles 7 and 9. Pipes 0, 1 and 3 read their copies in cycle 15, when T1 is written, so those three copies wait, and ``scan_en`` is high in cycle 16 alone. The write of T2 leaves the queue in cycle 16 and loads the write register, which the waiting copies then write, so after the reset T1 is new only in copy 2 and T2 is new in copies 0, 1 and 3. With a counter write of T2 in place of the second template write, the three copies take the counter command's 32 data bytes as T2's template. That broke the interface's rule that a command cut by ``scan_en`` takes effect or is lost in all four copies alike.
      - serious
      - Closed by the rule of DR-14, which leaves every template undefined after a shift. Loading the write register only while ``scan_en`` is low would remove this case in the RTL, but not DR-14 in the netlist, so the RTL was not changed.
-     - the scan-enable bench's laps with two queued commands, cut by ``scan_en`` pulses of one to three cycles, which check the frames after the reset and the rewrite of every template
+     - the scan-enable bench's ten cases with two queued commands, cut by a one-cycle ``scan_en`` pulse in cycles 14 to 18, which check the frames after the reset and the rewrite of every template in use

@@ -526,4 +526,14 @@ Every run that decided something has a record beside this table. Slacks are at t
      - not applicable
      - not applicable
      - scan simulation of 48 chains, reset check, ``make check-views`` (13 items) and ``make check-views-fails`` (16 cases) pass; target check (10 passed, 1 open) and its IR sum (2.30% VDD, 1.95% VSS) pass
+   * - r40 rule
+     - both
+     - 96b1408, both sign-offs again on r40's databases with the scan-enable bench of the new scan enable rule; the top's synthesis gives r40's netlist byte for byte
+     - full sign-offs: ``lac_pipe`` OPEN (die area only, 28 passed), ``orache_lac`` OPEN (levels and die area, 28 passed)
+     - +5.8 (``lac_pipe``), +10.0 (``orache_lac``)
+     - 0.00
+     - +0.5 ps and +0.4 ps at FF
+     - not run (layout of r40)
+     - as r40
+     - as r40; mutants 27 of 30 and 28 of 30, coverage 100%
 

@@ -2,7 +2,7 @@
 
 Orache-LAC is one L2TP access concentrator engine of a BNG ASIC. It takes PPPoE session frames from the MAC cluster on four 256-bit ingress buses, looks each one up by its session key, strips the Ethernet and PPPoE headers and sends the PPP frame toward the LNS inside outer Ethernet, IPv4, UDP and L2TP headers with a per-tunnel sequence number (Ns), on four 512-bit egress buses. Misses, discovery frames and every other frame leave unchanged. It is built in ASAP7 at 1.125 GHz as one hardened pipe partition (`lac_pipe`) placed four times around a spine of top-level logic (`orache_lac`), with 36 SRAM macros.
 
-The head of main is run r40, which rebuilt both levels after release 1.0 with a mended configuration decoder and with `scan_en` timed in the shift mode. A pipe's template and counter writes now take effect in the order of its frames, and a template write leaves the four copies equal whatever a reset does. A scan shift of any length leaves every template undefined, so the control plane writes every template again after the reset that must follow it. Run r40 is not signed off. The partition `lac_pipe` ends SIGNOFF OPEN on its die-area goal alone, with its 28 other checks passing, setup by +5.8 ps at SS and hold by +0.5 ps at FF. The top `orache_lac` ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, with its 27 other checks passing: setup +10.0 ps, hold +0.4 ps, port skew 32.0 ps, clock slew 39.1 ps, routing, DRC on its sampled windows, LVS and IR drop (1.88%). Flat timing of both levels passes in both modes at SS and FF, by +1.8 ps of setup and +0.4 ps of hold at the least, and the scan simulation, the target check (with the partition's starting utilization open) and the reset check pass. The misses that stop the sign-off are the die areas of both levels and the partition's starting utilization, each missed after three outlines of the partition (runs r14 and r31), and they are listed under Open items with four port budgets that fall short of a copy's flat delay.
+The head of main is run r40, which rebuilt both levels after release 1.0 with a mended configuration decoder and with `scan_en` timed in the shift mode. A pipe's template and counter writes now take effect in the order of its frames, and a template write leaves the four copies equal whatever a reset does. A scan shift of any length leaves every template undefined, so the control plane writes every template again after the reset that must follow it. Run r40 is not signed off. Both levels were signed off again on r40's databases at commit 96b1408 with the scan-enable bench of that commit, with the same results. The partition `lac_pipe` ends SIGNOFF OPEN on its die-area goal alone, with its 28 other checks passing, setup by +5.8 ps at SS and hold by +0.5 ps at FF. The top `orache_lac` ends SIGNOFF OPEN on its die-area goal and on its level check, which waits for the partition, with its 28 other checks passing: setup +10.0 ps, hold +0.4 ps, port skew 32.0 ps, clock slew 39.1 ps, routing, DRC on its sampled windows, LVS and IR drop (1.88%). Flat timing of both levels passes in both modes at SS and FF, by +1.8 ps of setup and +0.4 ps of hold at the least, and the scan simulation, the target check (with the partition's starting utilization open) and the reset check pass. The misses that stop the sign-off are the die areas of both levels and the partition's starting utilization, each missed after three outlines of the partition (runs r14 and r31), and they are listed under Open items with four port budgets that fall short of a copy's flat delay.
 
 Release 1.0 is declared at commit 1217c4e and was built by run r39, with the decoder as it was before the mend. It is not signed off either: its sign-offs end OPEN on the die-area goals and, at the top, on the level check, and `signoff run --release` fails at both levels on them, because a release admits no open item. Its figures are in the run record r39_release_build.
 
@@ -84,13 +84,13 @@ Each stage of a level writes a database under `build/<level>/` and reruns only w
 
 ## Testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. The bench has twelve runs, one per case in `tests/cases/`, among them `config_order` (an entry write followed 4 to 12 cycles later by a template or counter write of the same pipe, whose outcomes must keep the pipe's order) and `reset` (which ends with a template write cut by a reset 1 to 24 cycles after its frame), and the scan-enable bench cuts template writes with one-cycle and three-cycle `scan_en` pulses in the same way. `signoff run --only bench` runs the main bench alone, and the scan-enable bench runs in the coverage and mutant checks. It ends with a line `N passed, N failed`. On clean clones of 3b2b2d8 and 83f3802 with an empty HOME it took 13 and 20 minutes (8 passed, 0 failed).
+The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test, checks that the generated cases are current, runs `signoff run --only lock,design,bench` at both levels and the mutant and coverage checks, the four-state reset check, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets) and `signoff run --early` at both levels. The bench has twelve runs, one per case in `tests/cases/`, among them `config_order` (an entry write followed 4 to 12 cycles later by a template or counter write of the same pipe, whose outcomes must keep the pipe's order) and `reset` (which ends with a template write cut by a reset 1 to 24 cycles after its frame), and the scan-enable bench cuts template writes with one- and three-cycle `scan_en` pulses and pairs of queued commands with one-cycle pulses, then resets, writes every template in use again and checks the frames. `signoff run --only bench` runs the main bench alone, and the scan-enable bench runs in the coverage and mutant checks. It ends with a line `N passed, N failed`. On clean clones of 3b2b2d8, 83f3802 and 96b1408 with an empty HOME it took 13, 20 and 23 minutes (8 passed, 0 failed).
 
 Own checks outside CI, each seen to fail on a bad input: `make scan-sim-fails` (a cut chain), `make check-targets-fails` (28 bad cases), `make check-views-fails` (16 bad views), `make budget-report-fails` (15 bad inputs, among them a final budget short of a copy with no pending row, the same in the shift mode, and a missing hold run at SS or shift hold run at FF, and 2 good ones), and the flat timing script (a missing netlist, a SPEF of the wrong design, an unlinked instance, an unparsed budget). On run r40 (record r40_rebuild), `make scan-sim` passed all 48 chains, `make check-targets` gave 10 passed and 1 open (the partition's starting utilization, with the IR sum of both levels at 2.30% VDD and 1.95% VSS), `make flat-timing` passed all six runs, and the four-state reset check passed and rejected a 200-cycle reset. `make views` built every hand-off view from r40's databases, `make check-views` passed all 13 items, with the partition's Liberty views within 1.1 ps of the routed partition on the port arcs checked, and `make check-views-fails` rejected all 16 bad views. `make budget-report-fails` ran on its cases (17 of 17 as expected), `make check-targets-fails` gave 28 of 28 cases as expected and `make scan-sim-fails` rejected a cut chain. The flat timing script's bad inputs were not run on r40, and were last run on earlier databases.
 
 ## RTL freeze
 
-The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs in CI with the mutants. Later RTL changes need a reason from a report, a review finding or a failing test. The configuration decoder was changed after release 1.0 (commits 0ca7b68 and 8b54647) on bench cases that failed on it: `config_order`, the last part of `reset` and the scan-enable bench.
+The RTL is frozen at commit f1fa176. Coverage (90% of lines and branches) runs in CI with the mutants. Later RTL changes need a reason from a report, a review finding or a failing test. The configuration decoder was changed after release 1.0 (commits 0ca7b68 and 8b54647) on bench cases that failed on it: `config_order`, the last part of `reset` and the scan-enable bench. Commit 96b1408 changed two of the decoder's comments alone, and the top's synthesis of it gives r40's netlist byte for byte.
 
 ## Open items
 
