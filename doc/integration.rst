@@ -259,7 +259,7 @@ Reset
    * - egress outputs low
      - from the fourth cycle with ``rst_n`` low until a frame received after reset leaves
 
-The length is set by the walk that clears the 256 sets of each session table while ``rst_n`` is low, plus the two register stages, with 2 cycles of margin. A reset also sets every Ns counter to 0 and discards every frame in flight. Templates keep their contents, which are unknown after power-up, so the control plane must write a tunnel's template before any session names it.
+The length is set by the walk that clears the 256 sets of each session table while ``rst_n`` is low, plus the two register stages, with 2 cycles of margin. A reset also sets every Ns counter to 0 and discards every frame in flight. Templates keep their contents through a reset, but are unknown after power-up and after a scan shift, so the control plane must write a tunnel's template before any session names it.
 
 Scan
 ----
